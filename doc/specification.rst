@@ -1,0 +1,401 @@
+Dugite-NUC specification
+========================
+
+Dugite-NUC estimates the fixed-pattern offset of a 1280x1024 microbolometer
+array from the scene itself. Raw pixels arrive at one per clock. The offset
+map and a 4-bit still-frame history per pixel live in DRAM and stream through
+the block once per frame: the previous offsets, the previous raw frame and the
+history are read on one AXI4-Stream port, and the new offsets, the current raw
+frame and the new history leave on another. Between the two, ``STAGES``
+iteration stages (K, 4 by default) each take one total-variation descent step
+on the offsets, and a motion mask from the front end keeps moving scene content
+out of the estimate. The corrected pixel (raw minus the final offset) leaves on
+the pixel output port towards the ISP.
+
+This document is the plan of record. The register map and the port behaviour
+are in *Dugite-NUC interface*, and the system contract (DMA, resets, clocks,
+blanking, pin order) is in *Dugite-NUC integration notes*. The bit-exact
+reference model in ``model/`` implements the arithmetic and the frame
+behaviour defined here.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - symbol
+   * - raw pixel
+     - 14-bit unsigned
+     - ``r``
+   * - offset
+     - 16-bit two's complement, 4 fraction bits (Q11.4)
+     - ``o``
+   * - corrected image
+     - 20-bit two's complement, 4 fraction bits
+     - ``c``
+   * - forward difference
+     - 16-bit two's complement, 4 fraction bits
+     - ``gx``, ``gy``
+   * - squared gradient
+     - 32-bit unsigned, 8 fraction bits
+     - ``s``
+   * - reciprocal square root mantissa
+     - 16-bit unsigned, 15 fraction bits
+     - ``y0``, ``y1``
+   * - normalized gradient
+     - 12-bit two's complement, 10 fraction bits
+     - ``nx``, ``ny``
+   * - divergence
+     - 14-bit two's complement, 10 fraction bits
+     - ``div``
+   * - weighted divergence
+     - 14-bit two's complement, 10 fraction bits
+     - ``t``
+   * - step
+     - 12-bit two's complement, 4 fraction bits (offset units)
+     - ``step``
+   * - history
+     - 4-bit unsigned, saturating at 15
+     - ``h``
+   * - pixel out
+     - 16-bit unsigned, 2 fraction bits (14.2)
+     - ``p``
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rescale by a right shift of ``k >= 1`` bits rounds to nearest, ties to
+even, and then saturates to the destination format::
+
+    rne(v, k) = (v + 2**(k-1) - 1 + ((v >> k) & 1)) >> k      (arithmetic shift)
+    sat(v, lo, hi) = min(max(v, lo), hi)
+
+``satN(v)`` saturates to the N-bit two's complement range and ``satuN(v)`` to
+the N-bit unsigned range. All intermediate values below are exact integers
+before the named rescale.
+
+Function
+--------
+
+Frame geometry
+~~~~~~~~~~~~~~
+
+A frame is ``W`` pixels by ``H`` rows. Pixel ``(x, y)`` is the x-th pixel of the
+y-th line of the frame, counted from 0 at the first pixel after ``pix_in_lv``
+rises and the first line after ``pix_in_fv`` rises. The block measures the line
+period ``T`` (clocks between two rising edges of ``pix_in_lv`` in one frame), the
+width of each line and the number of lines of each frame, and compares width
+and height with the ``EXP_WIDTH`` and ``EXP_HEIGHT`` registers.
+
+Outside the frame, the terms below take the values given: ``gx`` is 0 at
+``x = W-1``, ``gy`` is 0 at ``y = H-1``, ``nx(-1, y)`` and ``ny(x, -1)`` are 0,
+and the motion bit of a position outside the frame is 0.
+
+Front end
+~~~~~~~~~
+
+Each pixel arrives with its raw value ``r`` and, from the read stream, the
+previous raw value ``rp``, the offset ``o`` and the history ``h``. A pixel
+without a read beat (see Errors) takes ``rp = r``, ``o = 0``, ``h = 0`` and is
+marked ``nobeat``.
+
+::
+
+    d      = r - rp                                   (15-bit signed)
+    ad     = |d|                                      (14-bit unsigned)
+    motion = ad > MOTION_THR
+    M(x,y) = OR of motion(x+i, y+j) for i, j in {-1, 0, 1}, inside the frame
+    code   = min(ad >> TD_SHIFT, 15)
+    h_new  = 0                  if nobeat
+             0                  if M(x,y)
+             min(h + 1, 15)     otherwise
+    masked = M(x,y) or nobeat or (h_new < HIST_MIN)
+
+The side information of a pixel is ``{masked, code[3:0], h_new[3:0]}``
+(9 bits).
+
+Iteration stage
+~~~~~~~~~~~~~~~
+
+Stage ``k`` (0 to K-1) reads the offsets written by stage ``k-1`` (the read
+stream's offsets for stage 0) and computes, for every pixel of the frame::
+
+    c(x,y)  = 16*r(x,y) - o(x,y)
+    gx      = sat16(c(x+1,y) - c(x,y))       0 at x = W-1
+    gy      = sat16(c(x,y+1) - c(x,y))       0 at y = H-1
+    s       = gx*gx + gy*gy + 256
+    edge    = (s >> 10) > EDGE_THR
+
+Reciprocal square root of ``s``. ``clz`` counts leading zeros of the 32-bit
+value; ``s >= 256``, so ``clz <= 23``::
+
+    sh      = 2 * floor(clz(s) / 2)
+    u       = s << sh                          (32 bits, u >= 2**30)
+    idx     = {1, u[30:26]}  if u[31] = 1
+              {0, u[29:25]}  otherwise
+    y0      = RSQRT_TABLE[idx]
+    a       = satu16(rne(y0 * y0, 15))
+    m       = u[31:16]                         (mantissa, 2 integer bits)
+    b       = satu17(rne(m * a, 14))
+    t3      = sat(3 * 2**15 - b, 0, 2**17 - 1)
+    y1      = satu16(rne(y0 * t3, 16))
+    nx      = sat12(rne(gx * y1, 20 - sh/2))
+    ny      = sat12(rne(gy * y1, 20 - sh/2))
+
+The table holds, for ``idx = {e, j}``, the nearest integer to ``2**18 / sqrt(N)``
+with ``N = 65 + 2j`` for ``e = 0`` and ``N = 132 + 8j`` for ``e = 1`` (the
+reciprocal square root of the bin centre, ``m_c = N/64``, in Q1.15). No entry
+is a tie. ``model/rsqrt_table.py`` computes it with exact integer arithmetic.
+
+Divergence, step and update::
+
+    div     = nx(x,y) - nx(x-1,y) + ny(x,y) - ny(x,y-1)
+    w       = WEIGHT[code]   for code 0 to 14;  0 for code 15
+    t       = sat14(rne(w * div, 8))
+    q       = rne(MU * t, 10)
+    step    = sat12(-q)
+    step    = 0   if masked or edge or frozen or not CTRL.ENABLE
+    o_new   = sat16(o + step)
+
+``frozen`` is defined under Errors. The stage passes ``o_new`` to the next
+stage, and the last stage's ``o_new`` is the offset written to the write
+stream.
+
+Output
+~~~~~~
+
+::
+
+    p = satu16(rne(16*r - o_K, 2))
+
+where ``o_K`` is the last stage's offset. The write stream carries ``o_K``,
+``r`` and ``h_new`` of every pixel.
+
+Statistics
+~~~~~~~~~~
+
+For each frame, over all stages, ``STAT_COUNT`` counts the pixels whose step
+is not zero and ``STAT_SUM`` adds ``|step|``. Both saturate at ``2**32 - 1``.
+They are reported for every frame, committed or not.
+
+Pipeline and latency
+--------------------
+
+Units and streams
+~~~~~~~~~~~~~~~~~
+
+Pixels flow west to east, one per clock, through ``u_pix_in``,
+``u_rd_stream``, ``u_front``, ``u_stage[0..K-1]`` and ``u_out``. Every unit
+delays its stream by a fixed number of clocks. Between units, the stream is a
+set of registered signals: a slot valid, first pixel of frame, first and last
+pixel of line, a flush-row flag, a last-real-row flag, ``frozen``, the raw
+value, the offset, and the 9-bit side information of the pixel one row above.
+
+The stream between two units is registered at the sending unit's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``valid``
+     - the slot carries a pixel of a real or a flush row
+   * - ``sof``
+     - first pixel of row 0
+   * - ``sol``, ``eol``
+     - first and last pixel of a row
+   * - ``flush``
+     - the row is a flush row
+   * - ``lastrow``
+     - the row is the frame's last real row (set from the first stage's output on)
+   * - ``frozen``
+     - zero step, see Errors
+   * - ``raw[13:0]``, ``offset[15:0]``
+     - the pixel's raw value and current offset
+   * - ``side[8:0]``
+     - ``{masked, code, h_new}`` of the pixel one row above (from ``u_front`` on)
+   * - ``prev_raw[13:0]``, ``hist[3:0]``, ``nobeat``
+     - read-stream fields, between ``u_rd_stream`` and ``u_front`` only
+
+Rows, not clocks, order the computation. A stage receives row ``y+1`` as raw
+and offset, and reads row ``y`` from its RAM A and the ``ny`` and side
+information of row ``y-1`` from its RAM B, so it computes the step of row ``y``
+while row ``y+1`` passes. It emits row ``y`` with its new offsets, one line and
+a fixed count after the row entered. The front end needs the next line for the
+dilation, so the side information of row ``y`` leaves the front end with row
+``y+1``, exactly when stage 0 computes the step of row ``y``. Every stage
+writes the side information into RAM B and passes it on one line later, so at
+every unit boundary the side stream lags the pixel stream by one row. The last
+stage hands the live side information to ``u_out``, aligned with its pixel.
+
+Flush rows
+~~~~~~~~~~
+
+A frame ends at the first line slot (``T`` after the start of the previous
+line) in which ``pix_in_lv`` does not rise, or when ``pix_in_fv`` falls,
+whichever comes first. ``u_pix_in`` then emits K flush rows (``STAGES``), each
+of the width of the frame's first line, the first of them in that empty line
+slot and the others ``T`` apart. For a frame of a single line, ``T`` is the
+previous frame's line period (1296 after reset), and the frame sets
+``GEOMETRY``. They carry no pixel data and ride the
+pipeline like real rows. A stage's first flush row computes the step of the
+frame's last row (with ``gy = 0``). A stage that forwards side information
+passes the last row's side information on during its second flush row,
+which is read-only. The last stage needs only its first flush row, and it is
+the K-th flush row of ``u_pix_in`` that reaches it.
+
+Latency
+~~~~~~~
+
+Every pixel's corrected value on ``pix_out_data`` and its beat on
+``m_axis_tdata`` leave exactly
+
+::
+
+    L = K*T + C        clocks after the pixel was sampled on pix_in_data
+
+with ``C`` the constant below, provided ``m_axis_tready`` has stayed high.
+Backpressure on the write stream delays write beats and never the pixel
+output. The target is ``L <= 5*T + 320`` at K = 4.
+
+.. list-table:: Pipeline depth (clocks)
+   :header-rows: 1
+
+   * - unit
+     - depth
+     - registers
+   * - ``u_pix_in``
+     - to be stated at RTL freeze
+     -
+   * - ``u_rd_stream``
+     -
+     -
+   * - ``u_front``
+     -
+     -
+   * - ``u_stage`` (each)
+     -
+     -
+   * - ``u_out``
+     -
+     -
+   * - C
+     -
+     -
+
+Input timing limits
+-------------------
+
+* The line period is constant within a frame, and the horizontal blanking is
+  at least 16 clocks.
+* Width ``W`` is even, from 16 to 2048 pixels. Height ``H`` is from 2 to 4095
+  rows.
+* A line starts exactly ``T`` after the previous line of its frame. A line
+  slot with no line start ends the frame.
+* Vertical blanking is at least six line periods: the first line of a frame
+  starts at least ``7*T`` after the start of the previous frame's last line.
+  This covers the K flush rows and gives the DMA time to see the commit beat
+  of a frame before it starts reading for the next one.
+* ``pix_in_lv`` is ignored while ``pix_in_fv`` is low.
+
+A frame whose first line starts less than ``7*T`` after the previous frame's
+last line is not processed at all (no pixel out, no write beats, no read beats
+used): ``FRAME_TIMING`` is set and the read side drops beats until a start
+beat arrives while ``pix_in_fv`` is low. A frame whose width or height differs
+from ``EXP_WIDTH`` or ``EXP_HEIGHT``, or whose line period changes, sets
+``GEOMETRY`` and is aborted from the pixel at which the difference is known to
+its end. Pixels beyond the 2048th of a line are ignored.
+
+Errors
+------
+
+The write stream's ``m_axis_tuser[1]`` (the commit beat) is set only on the
+last beat of a frame that
+
+* began with an accepted ``tuser[0]`` read beat,
+* received a read beat for every pixel,
+* met ``EXP_WIDTH``, ``EXP_HEIGHT`` and the line timing,
+* and lost no write beat.
+
+The DMA swaps its offset buffers only on a commit beat, so a frame that is
+aborted, cut by a reset or never finished leaves the stored offsets unchanged.
+
+A frame is aborted at the first pixel where an error is found. That pixel and
+every later pixel of the frame carry ``frozen = 1``, and every flush row of an
+aborted frame carries it too. A stage applies a zero step to row ``y`` when the
+pixel of row ``y+1`` that passes at the same time is frozen, and emits row
+``y`` with that pixel's ``frozen`` bit. So pixel out stays corrected with the
+offsets read, and no commit beat leaves.
+
+Read stream
+~~~~~~~~~~~
+
+The read side holds a 16-beat FIFO and uses the beat at its head for the pixel
+that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
+``tuser[0]``, and the beat of every ``x = W-1`` carries ``tlast``.
+
+* Underrun: a pixel passes with no beat at the head. ``RD_UNDERRUN`` is set,
+  the frame is aborted and the pixel is ``nobeat``. The read side counts the
+  pixels that passed without a beat and drops exactly that many late beats, at
+  one a clock, checking their ``tuser[0]`` and ``tlast`` as if they had been
+  used. While late beats are owed, a pixel gets no beat.
+* Sync fault: a used or dropped beat whose ``tuser[0]`` or ``tlast`` does not
+  match its position sets ``RD_SYNC`` and aborts the frame. The read side then
+  drops every beat up to a ``tuser[0]`` beat, which it accepts as a frame
+  start only while ``pix_in_fv`` is low; a ``tuser[0]`` beat met while
+  ``pix_in_fv`` is high is dropped too. Pixels meanwhile are ``nobeat``.
+* Missed frame: when a ``tuser[0]`` beat reaches the head while ``pix_in_fv``
+  is low, the count of owed beats is cleared and the beat is taken as the
+  start of the next frame.
+* After ``rst_n``, the read side waits for a ``tuser[0]`` beat while
+  ``pix_in_fv`` is low, as after a sync fault but without setting
+  ``RD_SYNC``. Frames that pass before that are ``nobeat`` throughout, are
+  not corrected and never commit.
+
+Write stream
+~~~~~~~~~~~~
+
+The write side holds a 16-beat FIFO. A beat that finds it full is dropped,
+``WR_OVERFLOW`` is set and the frame gets no commit beat.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (9.0 ns) runs everything but the APB slave, which runs on ``pclk``
+(20 ns, asynchronous). The only crossings are the four-phase request and
+acknowledge handshake of ``u_apb``, the held address, write data and read data
+under it, and the main domain's reset state into ``pclk``, each through a
+two-flop synchronizer.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. ``test_mode`` bypasses the synchronizers and
+opens every clock gate through its test enable.
+
+``rst_n`` alone clears the datapath, the configuration and status registers
+and both FIFOs. While it is active, ``s_axis_tready``, ``m_axis_tvalid``,
+``pix_out_fv`` and ``pix_out_lv`` are low, and an APB transfer completes with
+``apb_pslverr`` high and no effect. A frame cut by ``rst_n`` gets no commit
+beat. After release the read side waits for a start beat (see Errors).
+
+``presetn`` alone resets only the ``pclk`` side of ``u_apb``. The held address
+and data registers have no reset and load only while the handshake is idle,
+so a reset of one side cannot change what the other side has synchronized. A
+write that the ``clk`` side has taken up completes with its own address and
+data, and one that it has not taken up has no effect.
+
+Minimum reset length: ``rst_n`` and ``presetn`` are each held low for at least
+four ``pclk`` periods (80 ns) and eight ``clk`` periods, which covers both
+synchronizers and the handshake.
+
+Full scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) shifted by
+``scan_en`` at 25 MHz, with ``test_mode`` high. Clock gates are inferred from
+register enables.
+
+Floorplan
+---------
+
+To be derived from the first synthesis (cells per unit) and fixed at RTL
+freeze.
