@@ -146,7 +146,7 @@ value; ``s >= 256``, so ``clz <= 23``::
     ny      = sat12(rne(gy * y1, 20 - sh/2))
 
 The table holds, for ``idx = {e, j}``, the nearest integer to ``2**18 / sqrt(N)``
-with ``N = 65 + 2j`` for ``e = 0`` and ``N = 132 + 8j`` for ``e = 1`` (the
+with ``N = 65 + 2j`` for ``e = 0`` and ``N = 130 + 4j`` for ``e = 1`` (the
 reciprocal square root of the bin centre, ``m_c = N/64``, in Q1.15). No entry
 is a tie. ``model/rsqrt_table.py`` computes it with exact integer arithmetic.
 
@@ -177,8 +177,9 @@ where ``o_K`` is the last stage's offset. The write stream carries ``o_K``,
 Statistics
 ~~~~~~~~~~
 
-For each frame, over all stages, ``STAT_COUNT`` counts the pixels whose step
-is not zero and ``STAT_SUM`` adds ``|step|``. Both saturate at ``2**32 - 1``.
+For each frame, ``STAT_COUNT`` counts the non-zero steps of all stages (a
+pixel counts once in every stage that moves it) and ``STAT_SUM`` adds
+``|step|`` over the same steps, after all gating. Both saturate at ``2**32 - 1``.
 They are reported for every frame, committed or not.
 
 Pipeline and latency
@@ -326,7 +327,7 @@ aborted, cut by a reset or never finished leaves the stored offsets unchanged.
 A frame is aborted at the first pixel where an error is found. That pixel and
 every later pixel of the frame carry ``frozen = 1``, and every flush row of an
 aborted frame carries it too. A stage applies a zero step to row ``y`` when the
-pixel of row ``y+1`` that passes at the same time is frozen, and emits row
+pixel ``(x, y+1)``, which passes at the same time, is frozen, and emits row
 ``y`` with that pixel's ``frozen`` bit. So pixel out stays corrected with the
 offsets read, and no commit beat leaves.
 
