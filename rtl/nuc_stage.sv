@@ -123,18 +123,33 @@ module nuc_stage (
     end
 
     // SHADOW CONFIGURATION
-    // Loaded one clock after in_sof, which is safe as the west copy holds still for the whole frame
+    // Loaded one to three clocks after in_sof, which is safe as the west copy holds still for the
+    // whole frame. The weights load in two later halves to keep each load enable under 32 loads.
     logic [148:0] config_shadow;
     logic         config_enable;
     logic [15:0]  config_edge_thr;
     logic [11:0]  config_mu;
     logic [119:0] config_weights;
+    logic         weights_low_load;
+    logic         weights_high_load;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            config_shadow <= '0;
-        end else if (capture_sof) begin
-            config_shadow <= in_cfg_stage;
+            config_shadow     <= '0;
+            weights_low_load  <= 1'b0;
+            weights_high_load <= 1'b0;
+        end else begin
+            weights_low_load  <= capture_sof;
+            weights_high_load <= weights_low_load;
+            if (capture_sof) begin
+                config_shadow[148:120] <= in_cfg_stage[148:120];
+            end
+            if (weights_low_load) begin
+                config_shadow[59:0] <= in_cfg_stage[59:0];
+            end
+            if (weights_high_load) begin
+                config_shadow[119:60] <= in_cfg_stage[119:60];
+            end
         end
     end
 
