@@ -1,0 +1,66 @@
+STAGES ?= 4
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+SIGNOFF_CONFIG := signoff/nuc.toml
+
+.PHONY: all model rom lint bench synth area early eqcheck signoff clean
+.DELETE_ON_ERROR:
+
+all: lint synth
+
+# BUILD FOLDER
+# In a fresh checkout build/ is a link into a cache that is not there, so it becomes a plain folder
+build:
+	test -d build || { rm -f build; mkdir build; }
+
+include tools/tools.mk
+include tools/eqcheck.mk
+
+# MODEL
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Regenerates the reciprocal square root ROM and compares it with the committed one
+rom: | build
+	mkdir -p build/rom
+	python3 model/rsqrt_table.py --rom build/rom/nuc_rsqrt_rom.sv > build/rom/table.txt
+	diff -u rtl/nuc_rsqrt_rom.sv build/rom/nuc_rsqrt_rom.sv
+
+# RTL
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_1024x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+lint:
+	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(RTL_FILES) $(SRAM_MODELS)
+
+bench: | build
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench -j 4
+
+# SYNTHESIS
+UNIT_AREA := $(SYNTH_DIR)/reports/unit_area.rst
+
+synth: $(SYNTH_NETLIST) $(UNIT_AREA)
+
+$(UNIT_AREA): $(SYNTH_NETLIST) scripts/unit_area.py
+	python3 scripts/unit_area.py $(addprefix --liberty ,$(SLOW_LIBS)) $(SYNTH_NETLIST) > $@
+
+area: $(UNIT_AREA)
+	cat $(UNIT_AREA)
+
+early: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early -j 4
+
+# LAYOUT
+SIGNOFF_STEPS := model rom lint synth eqcheck
+-include flow/flow.mk
+
+# SIGN-OFF
+# Runs every step that exists so far, then the whole sign-off
+signoff: $(SIGNOFF_STEPS)
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+clean:
+	rm -rf $(SYNTH_DIR) build/rom build/eqcheck build/signoff-bench build/signoff-early
