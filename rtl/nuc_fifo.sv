@@ -18,30 +18,33 @@ module nuc_fifo #(
     logic [WIDTH-1:0] entry_above [DEPTH];
     logic [DEPTH-1:0] occupied;
     logic [DEPTH:0]   occupied_padded;
-    logic [DEPTH-1:0] occupied_shifted;
-    logic [DEPTH-1:0] write_here;
+    logic [DEPTH:0]   first_free;
+    logic [DEPTH-1:0] load;
+    logic [DEPTH-1:0] take_above;
     logic [DEPTH-1:0] occupied_next;
 
-    // OCCUPANCY AFTER THE POP
+    // WRITE POSITION
+    // The first free entry comes from the occupancy alone. Push and pop, which arrive late,
+    // then only gate the loads and pick the shifted form.
     assign occupied_padded = {1'b0, occupied};
 
     always_comb begin
-        for (int i = 0; i < DEPTH; i++) begin
-            occupied_shifted[i] = pop ? occupied_padded[i+1] : occupied_padded[i];
+        for (int i = 0; i <= DEPTH; i++) begin
+            if (i == 0) begin
+                first_free[i] = ~occupied_padded[i];
+            end else begin
+                first_free[i] = ~occupied_padded[i] & occupied_padded[i-1];
+            end
         end
     end
 
-    assign push_taken = push & ~occupied_shifted[DEPTH-1];
+    assign push_taken = push & (pop | ~occupied[DEPTH-1]);
 
-    // WRITE POSITION
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            if (i == 0) begin
-                write_here[i] = push_taken & ~occupied_shifted[i];
-            end else begin
-                write_here[i] = push_taken & ~occupied_shifted[i] & occupied_shifted[i-1];
-            end
-            occupied_next[i] = occupied_shifted[i] | write_here[i];
+            load[i]          = pop ? (occupied_padded[i+1] | (push & first_free[i+1])) : (push & first_free[i]);
+            take_above[i]    = pop & ~first_free[i+1];
+            occupied_next[i] = pop ? (occupied_padded[i+1] | (push & first_free[i+1])) : (occupied[i] | (push & first_free[i]));
         end
     end
 
@@ -66,10 +69,8 @@ module nuc_fifo #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 entry[i] <= '0;
-            end else if (write_here[i]) begin
-                entry[i] <= push_data;
-            end else if (pop && occupied_padded[i+1]) begin
-                entry[i] <= entry_above[i];
+            end else if (load[i]) begin
+                entry[i] <= take_above[i] ? entry_above[i] : push_data;
             end
         end
     end

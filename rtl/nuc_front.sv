@@ -34,19 +34,18 @@ module nuc_front (
     output logic [8:0]   out_side
 );
 
-    localparam int LATENCY = 7;
+    localparam int LATENCY = 8;
 
     // Record of one pixel in line memory 1
     localparam int RECORD = 10;
     localparam int MOTION = 9;
 
     // SHADOW CONFIGURATION
+    // The shadow loads with the first pixel of a frame, one clock before that pixel's
+    // threshold and shift are applied.
     logic [13:0] motion_thr;
     logic [3:0]  td_shift;
     logic [3:0]  hist_min;
-    logic        load_config;
-
-    assign load_config = in_valid & in_sof;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -54,7 +53,7 @@ module nuc_front (
             td_shift      <= '0;
             hist_min      <= '0;
             out_cfg_stage <= '0;
-        end else if (load_config) begin
+        end else if (in_valid && in_sof) begin
             motion_thr    <= cfg_motion_thr;
             td_shift      <= cfg_td_shift;
             hist_min      <= cfg_hist_min;
@@ -63,25 +62,11 @@ module nuc_front (
     end
 
     // TEMPORAL DIFFERENCE
-    logic              real_pixel;
-    logic [13:0]       threshold;
-    logic [3:0]        shift;
-    logic [14:0]       difference;
-    logic [13:0]       magnitude;
-    logic [13:0]       magnitude_shifted;
-    logic [3:0]        code;
-    logic              motion;
-    logic [RECORD-1:0] record;
+    logic [14:0] difference;
+    logic [13:0] magnitude_now;
 
-    assign real_pixel        = in_valid & ~in_flush;
-    assign threshold         = load_config ? cfg_motion_thr : motion_thr;
-    assign shift             = load_config ? cfg_td_shift : td_shift;
-    assign difference        = {1'b0, in_raw} - {1'b0, in_prev_raw};
-    assign magnitude         = difference[14] ? 14'(-difference) : difference[13:0];
-    assign magnitude_shifted = magnitude >> shift;
-    assign code              = (magnitude_shifted > 14'd15) ? 4'd15 : magnitude_shifted[3:0];
-    assign motion            = magnitude > threshold;
-    assign record            = real_pixel ? {motion, in_hist, code, in_nobeat} : '0;
+    assign difference    = {1'b0, in_raw} - {1'b0, in_prev_raw};
+    assign magnitude_now = difference[14] ? 14'(-difference) : difference[13:0];
 
     // ROW POSITION
     // Row y-1 and row y-2 exist only from the second and third real row, and for the first flush row.
@@ -132,20 +117,36 @@ module nuc_front (
 
     // PIPELINE
     // Stage k holds the pixel that was on the inputs k clocks before.
-    logic [7:1]  valid_pipe;
-    logic [7:1]  sof_pipe;
-    logic [7:1]  sol_pipe;
-    logic [7:1]  eol_pipe;
-    logic [7:1]  flush_pipe;
-    logic [7:1]  frozen_pipe;
-    logic [13:0] raw_pipe [1:7];
-    logic [15:0] offset_pipe [1:7];
-    logic [5:1]  even_pipe;
-    logic [5:1]  motion_pipe;
-    logic [6:1]  above_pipe;
-    logic [5:1]  above2_pipe;
-    logic [9:0]  address_pipe [1:3];
-    logic [RECORD-1:0] record_1;
+    logic [8:1]  valid_pipe;
+    logic [8:1]  sof_pipe;
+    logic [8:1]  sol_pipe;
+    logic [8:1]  eol_pipe;
+    logic [8:1]  flush_pipe;
+    logic [8:1]  frozen_pipe;
+    logic [13:0] raw_pipe [1:8];
+    logic [15:0] offset_pipe [1:8];
+    logic [6:1]  even_pipe;
+    logic [6:2]  motion_pipe;
+    logic [7:1]  above_pipe;
+    logic [6:1]  above2_pipe;
+    logic [9:0]  address_pipe [1:4];
+    logic [13:0] magnitude_1;
+    logic [3:0]  hist_1;
+    logic        nobeat_1;
+    logic [RECORD-1:0] record_2;
+
+    // CODE AND MOTION
+    logic              real_1;
+    logic [13:0]       magnitude_shifted;
+    logic [3:0]        code;
+    logic              motion;
+    logic [RECORD-1:0] record;
+
+    assign real_1            = valid_pipe[1] & ~flush_pipe[1];
+    assign magnitude_shifted = magnitude_1 >> td_shift;
+    assign code              = (magnitude_shifted > 14'd15) ? 4'd15 : magnitude_shifted[3:0];
+    assign motion            = magnitude_1 > motion_thr;
+    assign record            = real_1 ? {motion, hist_1, code, nobeat_1} : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -160,16 +161,16 @@ module nuc_front (
             above_pipe  <= '0;
             above2_pipe <= '0;
         end else begin
-            valid_pipe  <= {valid_pipe[6:1], in_valid};
-            sof_pipe    <= {sof_pipe[6:1], in_valid & in_sof};
-            sol_pipe    <= {sol_pipe[6:1], in_sol};
-            eol_pipe    <= {eol_pipe[6:1], in_eol};
-            flush_pipe  <= {flush_pipe[6:1], in_flush};
-            frozen_pipe <= {frozen_pipe[6:1], in_frozen};
-            even_pipe   <= {even_pipe[4:1], ~x_now[0]};
-            motion_pipe <= {motion_pipe[4:1], record[MOTION]};
-            above_pipe  <= {above_pipe[5:1], in_valid & above};
-            above2_pipe <= {above2_pipe[4:1], in_valid & above2};
+            valid_pipe  <= {valid_pipe[7:1], in_valid};
+            sof_pipe    <= {sof_pipe[7:1], in_valid & in_sof};
+            sol_pipe    <= {sol_pipe[7:1], in_sol};
+            eol_pipe    <= {eol_pipe[7:1], in_eol};
+            flush_pipe  <= {flush_pipe[7:1], in_flush};
+            frozen_pipe <= {frozen_pipe[7:1], in_frozen};
+            even_pipe   <= {even_pipe[5:1], ~x_now[0]};
+            motion_pipe <= {motion_pipe[5:2], record[MOTION]};
+            above_pipe  <= {above_pipe[6:1], in_valid & above};
+            above2_pipe <= {above2_pipe[5:1], in_valid & above2};
         end
     end
 
@@ -177,19 +178,22 @@ module nuc_front (
         raw_pipe[1]     <= in_raw;
         offset_pipe[1]  <= in_offset;
         address_pipe[1] <= x_now[10:1];
-        record_1        <= record;
-        for (int k = 2; k <= 7; k++) begin
+        magnitude_1     <= magnitude_now;
+        hist_1          <= in_hist;
+        nobeat_1        <= in_nobeat;
+        record_2        <= record;
+        for (int k = 2; k <= 8; k++) begin
             raw_pipe[k]    <= raw_pipe[k-1];
             offset_pipe[k] <= offset_pipe[k-1];
         end
-        for (int k = 2; k <= 3; k++) begin
+        for (int k = 2; k <= 4; k++) begin
             address_pipe[k] <= address_pipe[k-1];
         end
     end
 
     // LINE MEMORY 1
     // Two pixels a word: the even pixel reads the word of row y, the odd pixel's clock writes
-    // row y+1 into it. The odd record comes straight from the inputs to meet that clock.
+    // row y+1 into it. The odd record goes straight into the write data to meet that clock.
     logic              ram1_enable;
     logic              ram1_write;
     logic [9:0]        ram1_address;
@@ -199,9 +203,9 @@ module nuc_front (
     logic              ram1_store;
     logic              ram1_fetch;
 
-    assign odd_record = (in_valid & ~in_sol) ? record : '0;
-    assign ram1_store = valid_pipe[1] & even_pipe[1] & ~flush_pipe[1];
-    assign ram1_fetch = in_valid & ~x_now[0] & above;
+    assign odd_record = (valid_pipe[1] & ~sol_pipe[1]) ? record : '0;
+    assign ram1_store = valid_pipe[2] & even_pipe[2] & ~flush_pipe[2];
+    assign ram1_fetch = valid_pipe[1] & even_pipe[1] & above_pipe[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -212,16 +216,16 @@ module nuc_front (
             ram1_enable <= ram1_store | ram1_fetch;
             ram1_write  <= ram1_store;
             if (ram1_store) begin
-                ram1_address <= address_pipe[1];
+                ram1_address <= address_pipe[2];
             end else if (ram1_fetch) begin
-                ram1_address <= x_now[10:1];
+                ram1_address <= address_pipe[1];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (ram1_store) begin
-            ram1_write_data <= {12'd0, odd_record, record_1};
+            ram1_write_data <= {12'd0, odd_record, record_2};
         end
     end
 
@@ -246,8 +250,8 @@ module nuc_front (
     logic [31:0] row_word;           // memory 1 word of row y
     logic [31:0] above2_word;        // memory 2 word of row y-1
 
-    assign ram2_store = valid_pipe[3] & even_pipe[3] & above_pipe[3];
-    assign ram2_fetch = valid_pipe[2] & even_pipe[2] & above2_pipe[2];
+    assign ram2_store = valid_pipe[4] & even_pipe[4] & above_pipe[4];
+    assign ram2_fetch = valid_pipe[3] & even_pipe[3] & above2_pipe[3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -258,9 +262,9 @@ module nuc_front (
             ram2_enable <= ram2_store | ram2_fetch;
             ram2_write  <= ram2_store;
             if (ram2_store) begin
-                ram2_address <= address_pipe[3];
+                ram2_address <= address_pipe[4];
             end else if (ram2_fetch) begin
-                ram2_address <= address_pipe[2];
+                ram2_address <= address_pipe[3];
             end
         end
     end
@@ -290,37 +294,37 @@ module nuc_front (
     end
 
     always_ff @(posedge clk) begin
-        if (valid_pipe[4] && even_pipe[4]) begin
+        if (valid_pipe[5] && even_pipe[5]) begin
             row_pair <= row_word[2*RECORD-1:0];
         end
     end
 
     // VERTICAL OR
     logic [RECORD-1:0] row_record;
-    logic              vertical_5;
     logic              vertical_6;
     logic              vertical_7;
-    logic [8:0]        row_fields_6;
+    logic              vertical_8;
+    logic [8:0]        row_fields_7;
     logic              above2_motion;
 
-    assign row_record    = even_pipe[5] ? row_pair[RECORD-1:0] : row_pair[2*RECORD-1:RECORD];
-    assign above2_motion = even_pipe[5] ? above2_word[0] : above2_word[1];
-    assign vertical_5    = motion_pipe[5]
-                         | (above_pipe[5] & row_record[MOTION])
-                         | (above2_pipe[5] & above2_motion);
+    assign row_record    = even_pipe[6] ? row_pair[RECORD-1:0] : row_pair[2*RECORD-1:RECORD];
+    assign above2_motion = even_pipe[6] ? above2_word[0] : above2_word[1];
+    assign vertical_6    = motion_pipe[6]
+                         | (above_pipe[6] & row_record[MOTION])
+                         | (above2_pipe[6] & above2_motion);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            vertical_6 <= 1'b0;
             vertical_7 <= 1'b0;
+            vertical_8 <= 1'b0;
         end else begin
-            vertical_6 <= vertical_5;
             vertical_7 <= vertical_6;
+            vertical_8 <= vertical_7;
         end
     end
 
     always_ff @(posedge clk) begin
-        row_fields_6 <= row_record[8:0];
+        row_fields_7 <= row_record[8:0];
     end
 
     // DILATION AND HISTORY
@@ -330,31 +334,31 @@ module nuc_front (
     logic       row_nobeat;
     logic       masked;
 
-    assign history     = row_fields_6[8:5];
-    assign row_nobeat  = row_fields_6[0];
-    assign dilated     = vertical_6 | (~sol_pipe[6] & vertical_7) | (~eol_pipe[6] & vertical_5);
+    assign history     = row_fields_7[8:5];
+    assign row_nobeat  = row_fields_7[0];
+    assign dilated     = vertical_7 | (~sol_pipe[7] & vertical_8) | (~eol_pipe[7] & vertical_6);
     assign history_new = (row_nobeat | dilated) ? 4'd0 : (history == 4'd15) ? 4'd15 : history + 4'd1;
     assign masked      = dilated | row_nobeat | (history_new < hist_min);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_side <= '0;
-        end else if (above_pipe[6]) begin
-            out_side <= {masked, row_fields_6[4:1], history_new};
+        end else if (above_pipe[7]) begin
+            out_side <= {masked, row_fields_7[4:1], history_new};
         end else begin
             out_side <= '0;
         end
     end
 
     // OUTPUT STREAM
-    assign out_valid   = valid_pipe[7];
-    assign out_sof     = sof_pipe[7];
-    assign out_sol     = sol_pipe[7];
-    assign out_eol     = eol_pipe[7];
-    assign out_flush   = flush_pipe[7];
+    assign out_valid   = valid_pipe[8];
+    assign out_sof     = sof_pipe[8];
+    assign out_sol     = sol_pipe[8];
+    assign out_eol     = eol_pipe[8];
+    assign out_flush   = flush_pipe[8];
     assign out_lastrow = 1'b0;
-    assign out_frozen  = frozen_pipe[7];
-    assign out_raw     = raw_pipe[7];
-    assign out_offset  = offset_pipe[7];
+    assign out_frozen  = frozen_pipe[8];
+    assign out_raw     = raw_pipe[8];
+    assign out_offset  = offset_pipe[8];
 
 endmodule

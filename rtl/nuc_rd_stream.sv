@@ -87,12 +87,12 @@ module nuc_rd_stream (
 
     // OWED BEATS
     logic owing;
-    logic owing_old;
+    logic owing_new;               // owed is not zero
+    logic owing_old;               // owed_old is not zero
     logic cursor_last;
     logic start_at_head;
 
-    assign owing_old     = (owed_old != '0);
-    assign owing         = (owed != '0) | owing_old;
+    assign owing         = owing_new | owing_old;
     assign cursor_last   = owing_old ? (cursor_x == old_width_last) : (width_known & (cursor_x == width_last));
     assign start_at_head = head_valid & head_first & ~in_fv;
 
@@ -142,27 +142,41 @@ module nuc_rd_stream (
 
     // OWED COUNT
     // The count of the frame before runs down first, then the cursor enters the new frame.
+    // The counts step by one at most, so both steps are formed from the registers alone
+    // while the beat decision settles, and the decision only selects among them.
     logic        take_old;
     logic        take_new;
-    logic [22:0] owed_old_after;
-    logic [22:0] owed_after;
+    logic [22:0] owed_up;
+    logic [22:0] owed_down;
+    logic [22:0] owed_old_down;
+    logic        owed_one;
+    logic        owed_old_one;
+    logic        owed_after_any;       // owed is not zero after this clock's late beat
+    logic        owed_old_after_any;
     logic        frame_ahead;
     logic        too_far_behind;
     logic        restart;
 
-    assign take_old       = late_drop & owing_old;
-    assign take_new       = late_drop & ~owing_old;
-    assign owed_old_after = owed_old - 23'(take_old);
-    assign owed_after     = owed - 23'(take_new);
-    assign frame_ahead    = owing & ~in_resync & ~hunt & ~missed_frame & real_pixel & in_sof;
-    assign too_far_behind = frame_ahead & (owed_old_after != '0);
-    assign restart        = in_resync | sync_fault | too_far_behind | missed_frame;
+    assign owed_up            = owed + 23'd1;
+    assign owed_down          = owed - 23'd1;
+    assign owed_old_down      = owed_old - 23'd1;
+    assign owed_one           = (owed == 23'd1);
+    assign owed_old_one       = (owed_old == 23'd1);
+    assign take_old           = late_drop & owing_old;
+    assign take_new           = late_drop & ~owing_old;
+    assign owed_after_any     = take_new ? ~owed_one : owing_new;
+    assign owed_old_after_any = take_old ? ~owed_old_one : owing_old;
+    assign frame_ahead        = owing & ~in_resync & ~hunt & ~missed_frame & real_pixel & in_sof;
+    assign too_far_behind     = frame_ahead & owed_old_after_any;
+    assign restart            = in_resync | sync_fault | too_far_behind | missed_frame;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hunt     <= 1'b1;
-            owed     <= '0;
-            owed_old <= '0;
+            hunt      <= 1'b1;
+            owed      <= '0;
+            owed_old  <= '0;
+            owing_new <= 1'b0;
+            owing_old <= 1'b0;
         end else begin
             if (in_resync || sync_fault || too_far_behind) begin
                 hunt <= 1'b1;
@@ -171,16 +185,29 @@ module nuc_rd_stream (
             end
 
             if (restart) begin
-                owed     <= '0;
-                owed_old <= '0;
+                owed      <= '0;
+                owed_old  <= '0;
+                owing_new <= 1'b0;
+                owing_old <= 1'b0;
             end else if (frame_ahead) begin
-                owed     <= 23'd1;
-                owed_old <= owed_after;
+                owed      <= 23'd1;
+                owed_old  <= take_new ? owed_down : owed;
+                owing_new <= 1'b1;
+                owing_old <= owed_after_any;
             end else if (owing) begin
-                owed     <= owed_after + 23'(real_pixel);
-                owed_old <= owed_old_after;
+                if (take_new && !real_pixel) begin
+                    owed <= owed_down;
+                end else if (real_pixel && !take_new) begin
+                    owed <= owed_up;
+                end
+                if (take_old) begin
+                    owed_old <= owed_old_down;
+                end
+                owing_new <= owed_after_any | real_pixel;
+                owing_old <= owed_old_after_any;
             end else if (underrun) begin
-                owed     <= 23'd1;
+                owed      <= 23'd1;
+                owing_new <= 1'b1;
             end
         end
     end
@@ -195,7 +222,7 @@ module nuc_rd_stream (
             if (underrun && !owing) begin
                 cursor_x     <= x_now;
                 cursor_first <= in_sof;
-            end else if ((frame_ahead && owed_after == '0) || (take_old && owed_old_after == '0)) begin
+            end else if ((frame_ahead && !owed_after_any) || (take_old && owed_old_one)) begin
                 cursor_x     <= '0;
                 cursor_first <= 1'b1;
             end else if (late_drop) begin

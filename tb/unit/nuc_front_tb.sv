@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module nuc_front_tb;
 
-    localparam int LATENCY = 7;
+    localparam int LATENCY = 8;
     localparam int STAGES = 4;
 
     logic         clk = 1'b0;
