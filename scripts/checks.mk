@@ -1,0 +1,37 @@
+# PROJECT CHECKS
+CHECKS_DIR := build/checks
+CHECK_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+STA_SHELL ?= openroad
+
+include tools/fourstate.mk
+
+.PHONY: checks fanout clock-tree
+
+checks: fanout reset-x
+
+# FANOUT
+# Reads a Verilog netlist or a DEF; the limit applies to the routed design
+FANOUT_NETLIST ?= $(SYNTH_NETLIST)
+
+fanout: | build
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_fanout.py $(FANOUT_NETLIST) --lef $(CHECK_LEFS) > $(CHECKS_DIR)/fanout.txt; \
+		status=$$?; cat $(CHECKS_DIR)/fanout.txt; exit $$status
+
+# CLOCK TREE
+# Figures only, with no limit of their own; give both SPEF files for extracted wires
+CLOCK_TREE_DEF ?= build/layout/nuc.def
+CLOCK_TREE_SDC ?= constraints/nuc_func.sdc
+CLOCK_TREE_SPEF_SLOW ?=
+CLOCK_TREE_SPEF_FAST ?=
+
+clock-tree: | build
+	mkdir -p $(CHECKS_DIR)
+	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+		CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) \
+		$(STA_SHELL) -no_init -threads 2 -exit scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
+		&& grep -q '^clock tree report: done' $(CHECKS_DIR)/clock_tree.log \
+		|| { grep -v '^\[INFO' $(CHECKS_DIR)/clock_tree.log | tail -n 20; exit 1; }
+	sed -n '/^clock tree report on/,$$p' $(CHECKS_DIR)/clock_tree.log
