@@ -159,8 +159,6 @@ def main():
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     print(rule)
     for line in lines:
-        if line[0] == "total":
-            print(rule)
         print("  ".join(text.ljust(width) for text, width in zip(line, widths)).rstrip())
     print(rule)
 

@@ -1,0 +1,13 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner in the functional mode. Before layout, WNS and TNS are the
+synthesis timing with wires estimated by fan-out and no repair, and hold is
+not timed.
+
+=======  ===================  ========  ========  =========  ========  =====  ====================================
+Run      Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)
+=======  ===================  ========  ========  =========  ========  =====  ====================================
+synth-1  synthesis            -1.69     -749.5    not timed  none      none   1.309 cells, 2.392 SRAM
+=======  ===================  ========  ========  =========  ========  =====  ====================================
