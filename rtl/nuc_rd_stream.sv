@@ -116,24 +116,24 @@ module nuc_rd_stream (
         missed_frame = 1'b0;
 
         // A resync leaves the beat at the head for the hunt that follows
-        if (in_resync) begin
-            missed_frame = 1'b0;
-        end else if (hunt) begin
-            drop = head_valid & ~start_at_head;
-        end else if (start_at_head && owing) begin
-            missed_frame = 1'b1;
-        end else if (owing) begin
-            drop       = head_valid;
-            late_drop  = head_valid & late_match;
-            underrun   = real_pixel;
-            sync_fault = head_valid & ~late_match;
-        end else if (real_pixel) begin
-            if (!head_valid) begin
-                underrun = 1'b1;
-            end else if (head_first == in_sof && head_last == in_eol) begin
-                use_beat = 1'b1;
-            end else begin
-                sync_fault = 1'b1;
+        if (!in_resync) begin
+            if (hunt) begin
+                drop = head_valid & ~start_at_head;
+            end else if (start_at_head && owing) begin
+                missed_frame = 1'b1;
+            end else if (owing) begin
+                drop       = head_valid;
+                late_drop  = head_valid & late_match;
+                underrun   = real_pixel;
+                sync_fault = head_valid & ~late_match;
+            end else if (real_pixel) begin
+                if (!head_valid) begin
+                    underrun = 1'b1;
+                end else if (head_first == in_sof && head_last == in_eol) begin
+                    use_beat = 1'b1;
+                end else begin
+                    sync_fault = 1'b1;
+                end
             end
         end
     end
