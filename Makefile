@@ -18,6 +18,7 @@ build:
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include scripts/checks.mk
 
 # MODEL
 model:
@@ -54,7 +55,7 @@ early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early -j 4
 
 # LAYOUT
-SIGNOFF_STEPS := model rom lint synth eqcheck
+SIGNOFF_STEPS := model rom lint synth eqcheck checks
 -include flow/flow.mk
 
 # SIGN-OFF
