@@ -10,4 +10,5 @@ not timed.
 Run      Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)
 =======  ===================  ========  ========  =========  ========  =====  ====================================
 synth-1  synthesis            -1.69     -749.5    not timed  none      none   1.309 cells, 2.392 SRAM
+place-1  placement            0.00      0.00      not timed  none      none   1.592 cells, 2.392 SRAM
 =======  ===================  ========  ========  =========  ========  =====  ====================================
