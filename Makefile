@@ -6,7 +6,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_CONFIG := signoff/nuc.toml
 
-.PHONY: all model rom lint bench synth area early eqcheck signoff clean
+.PHONY: all model rom lint bench synth area early early-place eqcheck signoff ci clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -38,7 +38,7 @@ lint:
 	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(RTL_FILES) $(SRAM_MODELS)
 
 bench: | build
-	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j 4
 
 # SYNTHESIS
 UNIT_AREA := $(SYNTH_DIR)/reports/unit_area.rst
@@ -54,9 +54,19 @@ area: $(UNIT_AREA)
 early: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out build/signoff-early -j 4
 
+# The placed design carries the scan ports and chains that the shift mode names
+early-place: build/flow/nuc_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/nuc_placed.def --out build/signoff-early-place -j 4
+
 # LAYOUT
 SIGNOFF_STEPS := model rom lint synth eqcheck checks
 -include flow/flow.mk
+
+# CONTINUOUS INTEGRATION
+# Bench and lock on the RTL, then the full-size flow as far as it goes, with its checks
+CI_STEPS := model rom lint bench synth eqcheck checks place floorplan-check early-place
+
+ci: $(CI_STEPS)
 
 # SIGN-OFF
 # Runs every step that exists so far, then the whole sign-off

@@ -262,30 +262,59 @@ with ``C`` the constant below, provided ``m_axis_tready`` has stayed high.
 Backpressure on the write stream delays write beats and never the pixel
 output. The target is ``L <= 5*T + 320`` at K = 4.
 
-.. list-table:: Pipeline depth (clocks)
+.. list-table:: Pipeline depth
    :header-rows: 1
 
    * - unit
-     - depth
-     - registers
+     - clocks
+     - flip-flops (first synthesis)
    * - ``u_pix_in``
-     - to be stated at RTL freeze
-     -
+     - 3
+     - 254
    * - ``u_rd_stream``
-     -
-     -
+     - 1
+     - 745
    * - ``u_front``
-     -
-     -
+     - 8
+     - 650
    * - ``u_stage`` (each)
-     -
-     -
+     - 25, plus one line
+     - 3,008
    * - ``u_out``
+     - 1
+     - 631
+   * - total at K = 4
+     - ``C = 113``, plus ``4*T``
      -
-     -
-   * - C
-     -
-     -
+
+So ``L = 4*T + 113`` at K = 4, which is ``5*T + 320`` less ``T + 207`` and
+meets the target for every legal line period. A stage's 25 clocks are:
+
+.. list-table:: Stage pipeline
+   :header-rows: 1
+
+   * - step
+     - work
+   * - 1 to 2
+     - input capture, row kind and column, ``c(x,y+1)``, RAM A command
+   * - 3 to 6
+     - RAM A access, word register, pixel of the pair, ``c(x,y)``
+   * - 7
+     - ``gx``, ``gy`` with saturation
+   * - 8 to 9
+     - squares and ``s``
+   * - 10
+     - leading-zero pair, shift, table, edge flag
+   * - 11 to 16
+     - Newton step (three two-clock multiplies)
+   * - 17 to 19
+     - ``nx``, ``ny`` (multiply and rounding shift), RAM B read
+   * - 20
+     - divergence, weight, RAM B command
+   * - 21 to 24
+     - ``w*div`` and ``MU*t`` with rounding, step with gating
+   * - 25
+     - offset update, output registers, statistics
 
 Input timing limits
 -------------------
@@ -309,6 +338,20 @@ beat arrives while ``pix_in_fv`` is low. A frame whose width or height differs
 from ``EXP_WIDTH`` or ``EXP_HEIGHT``, or whose line period changes, sets
 ``GEOMETRY`` and is aborted from the pixel at which the difference is known to
 its end. Pixels beyond the 2048th of a line are ignored.
+
+Some cases need a rule of their own:
+
+* Lines that start after a frame has ended while ``pix_in_fv`` is still high
+  are ignored, and each sets ``GEOMETRY``. The frame that ended is judged on
+  its own lines.
+* A frame cut after one line is flushed with the previous frame's line period,
+  and the next line start under the same ``pix_in_fv`` sets the period for
+  later frames.
+* The ``7*T`` gap counts from the last line start of the last frame that was
+  processed, so ignored frames and stray lines do not restart it.
+* The read side follows late beats across one frame boundary, checking the
+  start beat at ``(0,0)``. A lag that crosses a second frame boundary is a
+  sync fault.
 
 Errors
 ------
@@ -395,8 +438,34 @@ Full scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) shifted by
 ``scan_en`` at 25 MHz, with ``test_mode`` high. Clock gates are inferred from
 register enables.
 
+Fanout
+------
+
+No register of the iteration pipeline drives more than 32 loads in the routed
+netlist, counted through buffers and inverters. Shadow copies of the
+configuration in every unit and a valid pipeline of its own in every stage keep
+the control nets local.
+
 Floorplan
 ---------
 
-To be derived from the first synthesis (cells per unit) and fixed at RTL
-freeze.
+The floorplan script derives every size from the synthesized area of each
+unit, so the figures below belong to the first synthesis and change with it.
+
+* Core area = (standard cells with scan flops + SRAMs) / 0.63. With 1.526 mm2
+  of cells and 2.392 mm2 of SRAM this gives 6.22 mm2.
+* The core is four times as wide as it is high, 5,030.88 by 1,236.06 um, and
+  the die adds a margin of about 10 um on every side (snapped to the site and
+  row grids): 5,051.04 by 1,258.74 um, 6.36 mm2, within the 7 mm2 limit.
+* RAM A of every stage and front RAM 1 stand along the north edge (R0), RAM B
+  and front RAM 2 along the south edge (MX), all with their pins facing the
+  central band of about 560 um.
+* Columns follow the data flow west to east: input, read stream, APB and
+  registers, then the front end, four stage columns of about 988 um and the
+  output column. Each column's width follows the area of its units.
+* The clock and reset pins sit on the south edge in the SRAM-free gap nearest
+  the middle.
+* Metal1 rails, Metal5 straps over the SRAMs' supply pins and across the logic,
+  and TopMetal1 straps over the whole block as its supply pins. Nothing is
+  drawn on TopMetal2.
+* Signals route on Metal2 to Metal5.
