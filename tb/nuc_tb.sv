@@ -7,7 +7,7 @@ module nuc_tb;
     // C of the specification's latency L = K*T + C. Every run checks that C
     // never varies; once the specification states it, set it here and the
     // measured C is also compared with it (a negative value skips that part).
-    localparam int SPEC_LATENCY_CONSTANT = -1;
+    localparam int SPEC_LATENCY_CONSTANT = 113;
 
     localparam int WIDTH = 1280;
     localparam int LINE_PERIOD = WIDTH + 16;
@@ -103,6 +103,7 @@ module nuc_tb;
     int error_count = 0;
     longint watchdog_ns = 4_000_000;
     string test_name = "workload";
+    int run_seed = 1;
 
     function automatic void fail(string message);
         error_count++;
@@ -157,7 +158,7 @@ module nuc_tb;
     longint last_fv_fall = 0;
 
     function automatic longint frame_end(nuc_tb_frame frame);
-        return frame.first_sample + longint'(frame.height - 1) * frame.line_period + frame.width - 1 + frame.fv_tail;
+        return frame.first_sample + longint'(frame.rows_sent - 1) * frame.send_period + frame.width - 1 + frame.fv_tail;
     endfunction
 
     function automatic void drive_pixels();
@@ -177,9 +178,9 @@ module nuc_tb;
                 fv = 1'b1;
                 if (sample >= frame.first_sample) begin
                     longint offset_in_frame = sample - frame.first_sample;
-                    int row = int'(offset_in_frame / frame.line_period);
-                    int column = int'(offset_in_frame % frame.line_period);
-                    if (row < frame.height && column < frame.width) begin
+                    int row = int'(offset_in_frame / frame.send_period);
+                    int column = int'(offset_in_frame % frame.send_period);
+                    if (row < frame.rows_sent && column < frame.width) begin
                         lv = 1'b1;
                         data = frame.raw[row * frame.width + column];
                     end
@@ -507,18 +508,20 @@ module nuc_tb;
     function automatic void check_latency(nuc_tb_frame frame, int index, longint out_cycle, string port);
         longint latency = out_cycle - frame.sample_cycle(index);
         longint constant = latency - longint'(STAGES) * frame.line_period;
+        longint reference;
         if (measured_constant == UNKNOWN) begin
             measured_constant = constant;
             measured_period = frame.line_period;
             note($sformatf("latency %0d clocks at T = %0d, so C = %0d", latency, frame.line_period, constant));
         end
-        if (constant != measured_constant || (SPEC_LATENCY_CONSTANT >= 0 && constant != SPEC_LATENCY_CONSTANT)) begin
+        // Without a stated C, the first pixel of the run sets it
+        reference = SPEC_LATENCY_CONSTANT >= 0 ? longint'(SPEC_LATENCY_CONSTANT) : measured_constant;
+        if (constant != reference) begin
             latency_errors++;
             if (latency_errors <= 5)
-                fail($sformatf("%s latency of frame %0d pixel (%0d,%0d) is %0d = %0d*T + %0d, expected C = %0d%s",
-                               port, frame.number, index % frame.width, index / frame.width, latency, STAGES,
-                               constant, measured_constant,
-                               SPEC_LATENCY_CONSTANT >= 0 ? $sformatf(" (specification %0d)", SPEC_LATENCY_CONSTANT) : ""));
+                fail($sformatf("%s latency of frame %0d (%s) pixel (%0d,%0d) is %0d = %0d*%0d + %0d, expected C = %0d",
+                               port, frame.number, frame.label, index % frame.width, index / frame.width, latency,
+                               STAGES, frame.line_period, constant, reference));
         end
     endfunction
 
@@ -875,17 +878,30 @@ module nuc_tb;
     int frame_number = 0;
     logic [4:0] status_carry = '0;
 
+    // The block waits for a frame's second line for the period it knows,
+    // 1296 after rst_n. A frame with a longer period is cut after its first
+    // line, flushed with the known period and aborted; its later lines are
+    // ignored and set the period for the frames after it.
+    int known_period = LINE_PERIOD;
+
     function automatic nuc_tb_frame new_frame(int height, int blanking, string label, int line_period = LINE_PERIOD);
-        nuc_tb_frame frame = new(WIDTH, height);
+        bit cut_short = height > 1 && line_period > known_period;
+        nuc_tb_frame frame = new(WIDTH, cut_short ? 1 : height, height);
         frame.number = frame_number++;
-        frame.label = label;
-        frame.line_period = line_period;
+        frame.label = cut_short ? {label, ", cut after one line by a new line period"} : label;
+        frame.send_period = line_period;
+        frame.line_period = cut_short ? known_period : line_period;
         frame.settings = settings_now.copy();
         if (last_line_start < 0)
             frame.first_sample = cycle + READ_LEAD + 64;
         else
             frame.first_sample = last_line_start + longint'(blanking + 1) * last_line_period;
         scene.frame_raw(frame, frame.number, height);
+        if (cut_short) begin
+            frame.abort_pixel = frame.pixels();
+            frame.status = GEOMETRY;
+        end
+        known_period = line_period;
         return frame;
     endfunction
 
@@ -942,8 +958,10 @@ module nuc_tb;
             status_carry |= frame.status;
         end
         launched.push_back(frame);
-        last_line_start = frame.first_sample + longint'(frame.height - 1) * frame.line_period;
-        last_line_period = frame.line_period;
+        note($sformatf("frame %0d (%s): %0d of %0d rows at a period of %0d from cycle %0d",
+                       frame.number, frame.label, frame.height, frame.rows_sent, frame.send_period, frame.first_sample));
+        last_line_start = frame.first_sample + longint'(frame.rows_sent - 1) * frame.send_period;
+        last_line_period = frame.send_period;
     endtask
 
     task automatic clean_frame(int height, int blanking, string label, output nuc_tb_frame frame);
@@ -1002,6 +1020,7 @@ module nuc_tb;
     // The APB side learns through a synchronizer that the main side is out
     // of reset, and refuses transfers until then.
     task automatic after_main_reset();
+        known_period = LINE_PERIOD;
         frames_out = 0;
         status_carry = 0;
         settings_now.set_defaults();
@@ -1051,9 +1070,10 @@ module nuc_tb;
             fail($sformatf("the DMA saw %0d commit beats, the frames call for %0d", commit_count, commits_expected));
         note($sformatf("checked %0d frames: %0d pixels, %0d write beats, %0d commits",
                        launched.size(), pixels_checked, beats_checked, commit_count));
-        if (measured_constant != UNKNOWN)
-            note($sformatf("latency constant C = %0d over the run%s", measured_constant,
-                           SPEC_LATENCY_CONSTANT < 0 ? " (not compared: the specification states no C yet)" : ""));
+        if (latency_errors > 5)
+            fail($sformatf("%0d pixels or beats in all left at another latency", latency_errors));
+        if (measured_constant != UNKNOWN && SPEC_LATENCY_CONSTANT < 0)
+            note($sformatf("latency constant C = %0d over the run, not compared: the specification states no C", measured_constant));
     endtask
 
     // DRAM CONTENTS
@@ -1094,16 +1114,15 @@ module nuc_tb;
 
     // RUN SELECTION
     initial begin
-        int seed = 1;
         void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("seed=%d", run_seed));
         void'($value$plusargs("trace_from=%d", trace_from));
         void'($value$plusargs("trace_to=%d", trace_to));
-        generator = new(longint'(seed));
-        junk = new(longint'(seed) + 1000);
+        generator = new(longint'(run_seed));
+        junk = new(longint'(run_seed) + 1000);
         settings_now = new();
         bench_ready = 1;
-        note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period));
+        note($sformatf("test %s seed %0d clk %0.3f ns", test_name, run_seed, clk_period));
         case (test_name)
             "workload":     run_workload();
             "model":        run_model();

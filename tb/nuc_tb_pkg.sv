@@ -166,6 +166,8 @@ package nuc_tb_pkg;
         int width = 0;
         int height = 0;
         int line_period = 0;
+        int rows_sent = 0;
+        int send_period = 0;
         longint first_sample = 0;
         int fv_lead = 8;
         int fv_tail = 8;
@@ -202,10 +204,12 @@ package nuc_tb_pkg;
         bit write_done = 0;
         longint frame_count = 0;
 
-        function new(int frame_width, int frame_height);
+        // The source may send more rows than the block takes into the frame
+        function new(int frame_width, int frame_height, int sent = 0);
             width = frame_width;
             height = frame_height;
-            raw = new[frame_width * frame_height];
+            rows_sent = sent > frame_height ? sent : frame_height;
+            raw = new[frame_width * rows_sent];
             offset = new[frame_width * frame_height];
             prev_raw = new[frame_width * frame_height];
             hist = new[frame_width * frame_height];
@@ -228,9 +232,10 @@ package nuc_tb_pkg;
 
         // Copy with the same inputs, for a second reading of an ambiguous case
         function nuc_tb_frame variant();
-            nuc_tb_frame twin = new(width, height);
+            nuc_tb_frame twin = new(width, height, rows_sent);
             twin.number = number;
             twin.line_period = line_period;
+            twin.send_period = send_period;
             twin.first_sample = first_sample;
             twin.fv_lead = fv_lead;
             twin.fv_tail = fv_tail;

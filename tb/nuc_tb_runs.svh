@@ -836,9 +836,9 @@
     endtask
 
     // RANDOM FRAMES
-    // Random line period, height, blanking and settings, short read stalls
-    // that the FIFO rides out, write backpressure on odd seeds, and line
-    // valid noise in blanking.
+    // Random line period (changed once in the run), height, blanking and
+    // settings, short read stalls that the FIFO rides out, write backpressure
+    // on some seeds, and line valid noise in blanking.
     task automatic run_random();
         nuc_tb_settings settings = new();
         nuc_tb_frame frame;
@@ -860,6 +860,8 @@
         end
 
         for (int number = 0; number < 6; number++) begin
+            if (number == 3)
+                period = run_seed % 2 ? period + 2 * generator.range(4, 20) : WIDTH + 16 + 2 * generator.range(0, (period - WIDTH - 18) / 2);
             frame = new_frame(rows, generator.range(6, 9), "random", period);
             prepare(frame, plan);
             for (int row = 0; row < rows; row++)
