@@ -129,6 +129,26 @@
     // Motion and history changes in the last row, at six lines of blanking and
     // at more, and aborts in the last line with a DMA that commits only on the
     // commit beat.
+    // The last row must hold motion, a history under HIST_MIN and moved offsets
+    function automatic void check_last_row(nuc_tb_frame frame);
+        int moving = 0;
+        int young = 0;
+        int moved = 0;
+        for (int i = (frame.height - 1) * frame.width; i < frame.pixels(); i++) begin
+            int history = int'(frame.write_beat[i][33:30]);
+            if (history == 0)
+                moving++;
+            else if (history < frame.settings.hist_min)
+                young++;
+            if (frame.write_beat[i][15:0] != frame.offset[i])
+                moved++;
+        end
+        note($sformatf("frame %0d last row: %0d pixels masked by motion, %0d by history, %0d offsets moved",
+                       frame.number, moving, young, moved));
+        if (moving == 0 || young == 0 || moved == 0)
+            fail($sformatf("lastrow: frame %0d does not exercise its last row", frame.number));
+    endfunction
+
     task automatic run_lastrow();
         nuc_tb_settings settings = working_settings();
         nuc_tb_frame frame;
@@ -145,8 +165,11 @@
 
         clean_frame(rows, 6, "first", frame);
         clean_frame(rows, 6, "last row moves, six lines of blanking", frame);
+        check_last_row(frame);
         clean_frame(rows, 9, "last row moves, nine lines of blanking", frame);
+        check_last_row(frame);
         clean_frame(rows, 6, "last row moves, six lines of blanking", frame);
+        check_last_row(frame);
 
         frame = new_frame(rows, 6, "underrun in the last line");
         prepare(frame, plan);
