@@ -553,10 +553,12 @@ module nuc_tb;
         if (frame.alternative != null) begin
             bit first_fits = write_side ? beats_match(record, frame) : pixels_match(record, frame);
             bit second_fits = write_side ? beats_match(record, frame.alternative) : pixels_match(record, frame.alternative);
-            if (!first_fits && second_fits)
+            if (!first_fits && second_fits) begin
                 frame.chosen = frame.alternative;
-            note($sformatf("frame %0d (%s): the outputs show the %s case", frame.number, frame.label,
-                           frame.chosen == frame ? "first" : "second"));
+                note($sformatf("frame %0d (%s): the outputs show the second reading", frame.number, frame.label));
+            end else begin
+                note($sformatf("frame %0d (%s): the outputs show the first reading", frame.number, frame.label));
+            end
         end
         return frame.chosen;
     endfunction
@@ -1004,12 +1006,12 @@ module nuc_tb;
     // A main reset cuts whatever is in flight: partial outputs are checked as
     // far as they went, frames without output are dropped, and what follows
     // up to the given cycle is not compared.
-    task automatic main_reset_in_flight(longint quiet_until, realtime length);
+    task automatic main_reset_in_flight(longint quiet_until, realtime length, bit apb = 0);
         foreach (expect_pix_queue[i])
             expect_pix_queue[i].cut = 1;
         foreach (expect_write_queue[i])
             expect_write_queue[i].cut = 1;
-        reset_pulse(1, 0, length);
+        reset_pulse(1, apb, length);
         @(negedge clk);
         @(negedge clk);
         expect_pix_queue.delete();

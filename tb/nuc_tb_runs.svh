@@ -227,20 +227,25 @@
         launch(frame, plan);
     endtask
 
-    task automatic sync_frame(int rows, int beat, bit move_start, string label);
+    // A start beat added at beat, or moved there from beat 0, or the tlast of beat removed
+    localparam int EXTRA_START = 0;
+    localparam int MOVED_START = 1;
+    localparam int MISSING_LAST = 2;
+
+    task automatic sync_frame(int rows, int beat, int fault, string label);
         nuc_tb_frame frame;
         nuc_tb_read_plan plan;
+        int first_wrong = fault == MOVED_START ? 0 : beat;
         frame = new_frame(rows, 6, label);
         prepare(frame, plan);
-        plan.first[beat] = 1;
-        if (move_start) begin
+        if (fault == MISSING_LAST)
+            plan.last[beat] = 0;
+        else
+            plan.first[beat] = 1;
+        if (fault == MOVED_START)
             plan.first[0] = 0;
-            frame.abort_pixel = 0;
-            frame.set_nobeat(1, frame.pixels() - 1);
-        end else begin
-            frame.abort_pixel = beat;
-            frame.set_nobeat(beat + 1, frame.pixels() - 1);
-        end
+        frame.abort_pixel = first_wrong;
+        frame.set_nobeat(first_wrong + 1, frame.pixels() - 1);
         frame.status = RD_SYNC;
         launch(frame, plan);
     endtask
@@ -261,10 +266,12 @@
         clean_frame(rows, 6, "after a start 5 clocks late", frame);
         underrun_frame(rows, 0, 12, 1, "read stream 12 clocks late");
         clean_frame(rows, 6, "after a start 12 clocks late", frame);
-        sync_frame(rows, 3, 1, "start beat moved to beat 3");
+        sync_frame(rows, 3, MOVED_START, "start beat moved to beat 3");
         clean_frame(rows, 6, "after a moved start beat", frame);
-        sync_frame(rows, 2 * WIDTH + 100, 0, "second start beat in row 2");
+        sync_frame(rows, 2 * WIDTH + 100, EXTRA_START, "second start beat in row 2");
         clean_frame(rows, 6, "after a second start beat", frame);
+        sync_frame(rows, 2 * WIDTH - 1, MISSING_LAST, "no tlast at the end of row 1");
+        clean_frame(rows, 6, "after a missing tlast", frame);
         wait_frame_done(frame);
     endtask
 
@@ -362,6 +369,20 @@
         frame.status = 0;
         launch(frame, plan);
         clean_frame(rows, 6, "stored offsets read again", frame);
+        wait_frame_done(frame);
+        wait_registers_idle();
+
+        // Both resets together in mid-frame
+        cut = new_frame(rows, 6, "cut by rst_n and presetn together");
+        prepare(cut, plan);
+        launch(cut, plan);
+        wait_cycle(output_cycle(cut, 1, 500));
+        main_reset_in_flight(last_line_start + 7 * LINE_PERIOD + longint'(STAGES) * LINE_PERIOD, reset_length, 1);
+        frame_count_known = 0;
+        after_main_reset();
+        check_reset_registers("after both resets in mid-frame");
+        program_settings(settings);
+        clean_frame(rows, 6, "first frame after both resets", frame);
         wait_frame_done(frame);
     endtask
 
