@@ -270,17 +270,27 @@ module nuc_pix_in #(
 
     // MEASURED GEOMETRY
     // A frame cut after its first line takes its period from the next line start that fv
-    // still covers, so that a longer line period is learnt after one lost frame.
+    // still covers, so that a longer line period is learnt after one lost frame. The
+    // learnt period waits for the end of the flush, whose rows keep the old spacing.
+    logic [15:0] period_learnt;
+    logic        period_waiting;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            period       <= RESET_PERIOD;
-            seven_period <= 19'(RESET_PERIOD) * 19'd7;
-            first_last_x <= '0;
+            period         <= RESET_PERIOD;
+            period_learnt  <= RESET_PERIOD;
+            period_waiting <= 1'b0;
+            seven_period   <= 19'(RESET_PERIOD) * 19'd7;
+            first_last_x   <= '0;
         end else begin
             if (next_row && rows == 12'd1) begin
                 period <= line_clock;
             end else if (stray && single_pending) begin
-                period <= (since_line[18:16] != 3'd0) ? 16'hFFFF : since_line[15:0];
+                period_learnt  <= (since_line[18:16] != 3'd0) ? 16'hFFFF : since_line[15:0];
+                period_waiting <= 1'b1;
+            end else if (period_waiting && !flushing) begin
+                period         <= period_learnt;
+                period_waiting <= 1'b0;
             end
 
             seven_period <= {period, 3'b000} - 19'(period);
