@@ -386,8 +386,10 @@ that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
   pixels that passed without a beat and drops exactly that many late beats, at
   one a clock, checking their ``tuser[0]`` and ``tlast`` as if they had been
   used. While late beats are owed, a pixel gets no beat.
-* Sync fault: a used or dropped beat whose ``tuser[0]`` or ``tlast`` does not
-  match its position sets ``RD_SYNC`` and aborts the frame. The read side then
+* Sync fault: a beat whose ``tuser[0]`` or ``tlast`` does not match its
+  position, whether it is about to be used or dropped as late, sets
+  ``RD_SYNC`` and aborts the frame. The beat is not trusted, so the pixel at
+  which the fault is found is ``nobeat``. The read side then
   drops every beat up to a ``tuser[0]`` beat, which it accepts as a frame
   start only while ``pix_in_fv`` is low; a ``tuser[0]`` beat met while
   ``pix_in_fv`` is high is dropped too. Pixels meanwhile are ``nobeat``.

@@ -186,7 +186,7 @@
         prepare(frame, plan);
         beat = (rows - 1) * WIDTH + 900;
         plan.first[beat] = 1;
-        frame.set_nobeat(beat + 1, frame.pixels() - 1);
+        frame.set_nobeat(beat, frame.pixels() - 1);
         frame.abort_pixel = beat;
         frame.status = RD_SYNC;
         launch(frame, plan);
@@ -245,7 +245,7 @@
         if (fault == MOVED_START)
             plan.first[0] = 0;
         frame.abort_pixel = first_wrong;
-        frame.set_nobeat(first_wrong + 1, frame.pixels() - 1);
+        frame.set_nobeat(first_wrong, frame.pixels() - 1);
         frame.status = RD_SYNC;
         launch(frame, plan);
     endtask
