@@ -267,7 +267,7 @@ output. The target is ``L <= 5*T + 320`` at K = 4.
 
    * - unit
      - clocks
-     - flip-flops (first synthesis)
+     - flip-flops (run synth-1)
    * - ``u_pix_in``
      - 3
      - 254
@@ -276,10 +276,10 @@ output. The target is ``L <= 5*T + 320`` at K = 4.
      - 745
    * - ``u_front``
      - 8
-     - 650
+     - 718
    * - ``u_stage`` (each)
      - 25, plus one line
-     - 3,008
+     - 3,040
    * - ``u_out``
      - 1
      - 631
