@@ -43,3 +43,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(NUC_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(NUC_ROOT)/flow/release_regions.tcl
+
+# Settings from the clock tree on, apart so that changing them keeps the placement
+include $(NUC_ROOT)/flow/config_route.mk

@@ -12,13 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps run over the whole block, SRAMs included, and are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Metal5 runs along the rails, so each strap lies on a rail of its own net and keeps clear of
-# the via stacks from the other rails up to TopMetal1
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 151.2 -offset 78.38 -starts_with POWER
+# The rails join TopMetal1 straps directly. Metal5 straps over the logic would need vias along the
+# whole rail beneath them, which close Metal2 to Metal4 to every upright wire there, so Metal5 carries
+# supply only over the SRAMs.
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -spacing 3.2 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # Supply pins run upright on Metal4. At a pitch of 50 um from an offset of 15 um, a VDD strap crosses
