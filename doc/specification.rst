@@ -467,7 +467,10 @@ unit, so the figures below belong to the first synthesis and change with it.
   output column. Each column's width follows the area of its units.
 * The clock and reset pins sit on the south edge in the SRAM-free gap nearest
   the middle.
-* Metal1 rails, Metal5 straps over the SRAMs' supply pins and across the logic,
-  and TopMetal1 straps over the whole block as its supply pins. Nothing is
-  drawn on TopMetal2.
+* Metal1 rails joined straight to TopMetal1 straps over the whole block,
+  which are its supply pins, and Metal5 straps over each SRAM's Metal4 supply
+  pins. Nothing is drawn on TopMetal2. The plan's Metal5 straps across the
+  logic were dropped in run route-1: joined to the rails along their length,
+  their vias closed Metal2 to Metal4 every 151.2 um, and global routing
+  overflowed on 9,348 edges.
 * Signals route on Metal2 to Metal5.
