@@ -58,11 +58,11 @@ proc attach_sram {sram target stage_delay wire_delay} {
   for {set i 0} {$i < $stages} {incr i} {
     set share [expr {$stages == 1 ? 1.0 : double($i) / ($stages - 1)}]
     set master [expr {$i == $stages - 1 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_$i]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer_$i]
     $buffer setLocation [expr {round($x + ($pin_x - $x) * $share)}] [expr {round($y + ($end_y - $y) * $share)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$i]
+    set net [odb::dbNet_create $block ${name}_net_$i]
     [$buffer findITerm X] connect $net
     lappend buffers $buffer
     lappend nets $net
