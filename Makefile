@@ -6,7 +6,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_CONFIG := signoff/nuc.toml
 
-.PHONY: all model rom lint bench synth area early early-place eqcheck signoff ci clean
+.PHONY: all model rom lint bench synth area early early-place eqcheck eqcheck-final fanout-routed layout-checks signoff ci clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -62,9 +62,25 @@ early-place: build/flow/nuc_placed.def
 SIGNOFF_STEPS := model rom lint synth eqcheck checks
 -include flow/flow.mk
 
+# ROUTED DESIGN
+# The routed netlist against the RTL, with scan held off, and the stage registers' fanout
+eqcheck-final: finish
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/flow/6_final.v EQ_NAME=final \
+		EQ_CONSTANTS='{scan_en: 0, test_mode: 0}'
+
+fanout-routed: finish
+	$(MAKE) --no-print-directory fanout FANOUT_NETLIST=build/layout/nuc.def
+
+# Constraints, macros, supplies, wiring, router rules and slack of the routed design, by the sign-off
+# command, with the open items of signoff/pending
+layout-checks: finish
+	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
+		--out build/signoff-layout -j 4
+
 # CONTINUOUS INTEGRATION
-# Bench and lock on the RTL, then the full-size flow as far as it goes, with its checks
-CI_STEPS := model rom lint bench synth eqcheck checks place floorplan-check early-place
+# Bench, mutants and lock on the RTL, then the full-size flow through routing, with its checks
+CI_STEPS := model rom lint bench synth eqcheck checks place floorplan-check early-place \
+	finish eqcheck-final fanout-routed layout-checks
 
 ci: $(CI_STEPS)
 
