@@ -141,3 +141,117 @@ The floorplan check (``scripts/check_floorplan.py``), which ``make place``
 runs, already holds the placed design's utilization, cells and SRAMs over the
 core, between 62% and 72%, and its die and rows to the floorplan, which the
 floorplan script sizes at 63%. We add no script of our own.
+
+Long test
+---------
+
+The sign-off bench runs full-width lines on frames of a few rows, so that all
+its runs fit in 40 seconds. The plan also asks for full 1280x1024 frames, which
+we run as a long test outside the sign-off bench with ``make longtest``.
+
+* ``scripts/longtest_vectors.py`` writes the reference model's data into
+  ``build/longtest`` at every run: the register writes, the raw frames, the
+  read beats of every frame, the expected write beats and pixel out, and the
+  statistics. The data is never committed. The scene has a sloped background
+  with column and pixel fixed pattern, two blocks that move between frames, a
+  hot and a dark column band, a saturated patch, temporal noise and spikes.
+  The first frame reads random offsets and history, with offsets at both
+  limits in two column bands.
+* ``tb/nuc_long_tb.sv`` resets both domains, writes the configuration over
+  APB and sends three frames (``LONGTEST_FRAMES``) at the nominal line period
+  of 1296 clocks with 240 lines of vertical blanking (``LONGTEST_BLANKING``,
+  at least six). ``m_axis_tready`` stays high.
+* The first frame reads the model's initial fields. The bench's DMA stores
+  every write beat in the buffer that is not being read and makes it the read
+  buffer on a commit beat, so each later frame reads what the frame before it
+  wrote. Each read beat is also compared with the model's.
+* In every clock, ``pix_out_lv`` and ``m_axis_tvalid`` must be high exactly
+  ``L = 4*T + 113`` clocks after a pixel was sampled, and ``pix_out_fv`` from
+  the first to the last pixel of each frame. Each pixel and each write beat,
+  with its ``tlast`` and ``tuser``, must equal the model's, bit for bit.
+* After each frame the bench reads ``STAT_COUNT``, ``STAT_SUM``,
+  ``FRAME_COUNT``, ``LAST_FRAME``, ``LINE_PERIOD``, ``FRAME_SIZE`` and
+  ``STATUS`` and compares them with the model's statistics and the frame's
+  geometry.
+
+The test passes when the run ends on ``LONG TEST PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Pixels and write beats checked
+     - Commit beats
+     - Latency
+     - Simulated clocks
+     - Run time
+   * - 3 of 1280x1024, 240 blank lines
+     - 3,932,160 each
+     - 3
+     - 5,297 clocks for every pixel and beat
+     - about 4.6 million
+     - 34 s of simulation, a minute with the model's data and the build
+
+We saw it fail on two copies of the RTL. In the first, the height check of
+``u_pix_in`` compared only nine bits of the row count. It took row 0 for row
+1024, so every frame was aborted at its first pixel and every pixel failed.
+In the second, the last stage saturated ``STAT_SUM`` at bit 31 instead of bit
+32. Every pixel and beat still matched, and only ``STAT_SUM`` after the first
+frame, whose sum of 2,282,285,701 exceeds 2^31, read ``ffffffff``. Sums of
+that size occur only in full frames.
+
+Scan shift
+----------
+
+The sign-off command does not trace scan chains. ``make scan-shift`` shifts a
+pattern through all 16 chains of the placed netlist and compares the length
+that it measures on each chain with the stitching report.
+
+* ``scripts/scan_netlist.tcl`` writes a netlist from the DEF that
+  ``SCAN_DEF`` names, by default the placement ``build/flow/3_place.def``. The
+  routed design is checked with ``SCAN_DEF=build/layout/nuc.def``. The
+  expected lengths come from ``build/flow/3_scan_chains.rpt`` (``SCAN_REPORT``).
+* ``tb/scan_shift_tb.sv`` holds ``test_mode`` and ``scan_en`` high and both
+  resets inactive, and runs ``clk`` and ``pclk`` together at 40 ns, the shift
+  mode's period. Every chain gets its own pseudo-random sequence, for twice
+  the longest chain plus 256 clocks.
+* Each ``scan_out[i]`` must show ``scan_in[i]`` delayed by exactly the
+  report's number of flip-flops, with no unknown bit, over every clock after
+  the chain has filled. A chain that shows another chain's sequence is named
+  in the failure.
+* The bench runs twice on the same netlist. The first run is a four-state
+  simulation with the kit's cell models and no cell timing, in which every
+  flip-flop starts unknown. The second is a two-state simulation with random
+  flip-flops and cell models written from the cells' Liberty view. That view
+  gives the clock gate as a state table, which the conversion leaves out, so
+  ``tb/sg13g2_slgcp_1.sv`` models it. The SRAMs take the kit's functional
+  models in both runs.
+
+Both runs must end on ``SCAN SHIFT PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chains
+     - Flip-flops per chain
+     - Lockup latches
+     - Run time
+   * - placed (``3_place.def``)
+     - 16, all equal to the report
+     - 934 (chains 0, 2, 5, 8, 10, 13), 935 (the other ten)
+     - 1, in chain 15
+     - 2 s in four states, under 1 s in two states, under 2 minutes with the build
+
+The lockup latch between the ``pclk`` and the ``clk`` flip-flops of chain 15
+adds no clock to its length.
+
+We also ran it on the routed DEF of an earlier layout, with its clock tree,
+hold buffers and fill, and all 16 chains matched the report. We saw it fail on
+three bad inputs. With one link of chain 3 cut in a copy of the DEF, chain 3
+failed in both runs, and the four-state run reported ``scan_out[3]`` unknown
+once the chain had filled. With the scan inputs of two flip-flops in the
+middle of chains 1 and 2 swapped, both chains failed and each was reported to
+carry the other's input. With a copy of the report that gave chain 3 one
+flip-flop more, chain 3 failed on its length. A missing DEF or report stops
+the target before the bench runs.
