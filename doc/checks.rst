@@ -242,12 +242,17 @@ Both runs must end on ``SCAN SHIFT PASS``.
      - 934 (chains 0, 2, 5, 8, 10, 13), 935 (the other ten)
      - 1, in chain 15
      - 2 s in four states, under 1 s in two states, under 2 minutes with the build
+   * - routed (``build/layout/nuc.def``)
+     - 16, all equal to the report
+     - as placed
+     - 1, in chain 15
+     - 3 s in four states, under 1 s in two states, about 2 minutes with the build
 
 The lockup latch between the ``pclk`` and the ``clk`` flip-flops of chain 15
 adds no clock to its length.
 
-We also ran it on the routed DEF of an earlier layout, with its clock tree,
-hold buffers and fill, and all 16 chains matched the report. We saw it fail on
+The routed netlist holds 667,572 instances with the clock tree, the hold
+buffers and the fill, and shifts the same as the placed one. We saw it fail on
 three bad inputs. With one link of chain 3 cut in a copy of the DEF, chain 3
 failed in both runs, and the four-state run reported ``scan_out[3]`` unknown
 once the chain had filled. With the scan inputs of two flip-flops in the
