@@ -6,7 +6,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_CONFIG := signoff/nuc.toml
 
-.PHONY: all model rom lint bench synth area early early-place eqcheck eqcheck-final fanout-routed layout-checks signoff ci clean
+.PHONY: all model rom lint bench synth area early early-place eqcheck eqcheck-final fanout-routed scan-shift-routed layout-checks signoff ci clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -19,6 +19,7 @@ build:
 include tools/tools.mk
 include tools/eqcheck.mk
 include scripts/checks.mk
+-include scripts/verify.mk
 
 # MODEL
 model:
@@ -80,12 +81,18 @@ layout-checks: finish
 # CONTINUOUS INTEGRATION
 # Bench, mutants and lock on the RTL, then the full-size flow through routing, with its checks
 CI_STEPS := model rom lint bench synth eqcheck checks place floorplan-check early-place \
-	finish eqcheck-final fanout-routed layout-checks
+	finish eqcheck-final fanout-routed scan-shift-routed layout-checks
+
+# Every chain of the routed layout shifts its own pattern through
+scan-shift-routed: finish
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=build/layout/nuc.def
 
 ci: $(CI_STEPS)
 
+SIGNOFF_STEPS += eqcheck-final fanout-routed scan-shift-routed longtest clock-tree
+
 # SIGN-OFF
-# Runs every step that exists so far, then the whole sign-off
+# Rebuilds every step, runs the project's own checks, then the whole sign-off
 signoff: $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) -j 4
 

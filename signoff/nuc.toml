@@ -54,6 +54,11 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
 # STRUCTURE
 [[allow]]
+what = "latch"
+names = ["scan_lockup_15_0"]
+reason = "lockup latch of chain 15, where the pclk flops hand the chain to clk flops; open only in scan shift"
+
+[[allow]]
 what = "unread_input"
 names = [
     "s_axis_tdata[34]", "s_axis_tdata[35]", "s_axis_tdata[36]", "s_axis_tdata[37]",
@@ -118,12 +123,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset asserts at any time and is released through the reset synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a chain that ends in the pclk domain drives its scan output, which carries data only in shift"
 
 # SCAN
 [[inserted]]
