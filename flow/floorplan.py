@@ -11,6 +11,9 @@ UTILIZATION = 0.63
 DIE_ASPECT = 4.0
 CORE_MARGIN = 10.0  # no ring: the TopMetal1 straps reach the die edge as the supply pins
 
+# The outline was fixed at RTL freeze from the cells of run route-1 (1.527 mm2 with scan flops)
+FROZEN_CORE = (5031.84, 1236.06)
+
 # GRID
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -254,6 +257,8 @@ def main():
     margin_y = snap_up(CORE_MARGIN, ROW_HEIGHT)
     core_height = snap(die_height - 2 * margin_y, ROW_HEIGHT)
     core_width = snap(core_target / core_height, SITE_WIDTH)
+    if FROZEN_CORE:
+        core_width, core_height = FROZEN_CORE
     die_width = core_width + 2 * margin_x
     die_height = core_height + 2 * margin_y
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
