@@ -258,6 +258,8 @@ def main():
     core_height = snap(die_height - 2 * margin_y, ROW_HEIGHT)
     core_width = snap(core_target / core_height, SITE_WIDTH)
     if FROZEN_CORE:
+        print("core at %.0f%% of this netlist: %.2f x %.2f um; the frozen core stays %.2f x %.2f um"
+              % (100 * UTILIZATION, core_width, core_height, FROZEN_CORE[0], FROZEN_CORE[1]))
         core_width, core_height = FROZEN_CORE
     die_width = core_width + 2 * margin_x
     die_height = core_height + 2 * margin_y
