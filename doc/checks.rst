@@ -44,7 +44,7 @@ a deliberately broken input, listed below.
 Fanout
 ------
 
-The fanout target of the requirements (Targets) allows at most 32 loads on
+The specification (Fanout) allows at most 32 loads on
 any register of the iteration pipeline in the routed netlist. The sign-off
 command limits the fanout of each net, but it does not follow a buffer tree,
 so a register that drives 130 loads through three levels of buffers passes
@@ -116,7 +116,7 @@ one it estimates them from placement. The report names which.
 For each clock and corner it gives the number of sinks and the smallest,
 mean and largest insertion delay, with their spread as skew, separately for
 flip-flop clock pins and SRAM clock pins. It also gives how far the SRAM clock
-pins lead the mean register, which the plan sets to about 0.6 ns. Each
+pins lead the mean register, which the design review (R6) sets to about 0.6 ns. Each
 arrival is taken midway between its early and late value. Latches and clock
 gates are not sinks.
 
