@@ -451,14 +451,17 @@ the control nets local.
 Floorplan
 ---------
 
-The floorplan script derives every size from the synthesized area of each
-unit, so the figures below belong to the first synthesis and change with it.
+The RTL was frozen at commit 94308e5, and the outline with it. The floorplan
+script sized the core from the synthesized area of that RTL (run route-1) and
+now keeps it fixed, while it still prints the 63% core of the netlist it
+reads.
 
-* Core area = (standard cells with scan flops + SRAMs) / 0.63. With 1.526 mm2
+* Core area = (standard cells with scan flops + SRAMs) / 0.63. With 1.527 mm2
   of cells and 2.392 mm2 of SRAM this gives 6.22 mm2.
-* The core is four times as wide as it is high, 5,030.88 by 1,236.06 um, and
-  the die adds a margin of about 10 um on every side (snapped to the site and
-  row grids): 5,051.04 by 1,258.74 um, 6.36 mm2, within the 7 mm2 limit.
+* The core is four times as wide as it is high, 5,031.84 by 1,236.06 um, and
+  the die adds a margin of about 10 um on every side (10.08 um and 11.34 um,
+  snapped to the site and row grids): 5,052.00 by 1,258.74 um, 6.359 mm2,
+  within the 7 mm2 limit.
 * RAM A of every stage and front RAM 1 stand along the north edge (R0), RAM B
   and front RAM 2 along the south edge (MX), all with their pins facing the
   central band of about 560 um.
