@@ -39,7 +39,7 @@ lint:
 	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(RTL_FILES) $(SRAM_MODELS)
 
 bench: | build
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-bench -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench -j 4
 
 # SYNTHESIS
 UNIT_AREA := $(SYNTH_DIR)/reports/unit_area.rst
