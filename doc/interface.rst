@@ -122,3 +122,162 @@ error. Configuration registers are reset by ``rst_n`` to the values given.
      - 0
      - 0
      - the last frame that left ``u_out`` carried a commit beat
+
+Ports
+-----
+
+Every port but the APB group is synchronous to ``clk``. The APB group is
+synchronous to ``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - main clock (9.0 ns) and its asynchronous active-low reset
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - APB clock (20 ns) and its asynchronous active-low reset
+   * - ``pix_in_data``
+     - in
+     - 14
+     - raw pixel, sampled while ``pix_in_fv`` and ``pix_in_lv`` are high
+   * - ``pix_in_fv``, ``pix_in_lv``
+     - in
+     - 1
+     - frame and line valid from the ROIC receiver
+   * - ``pix_out_data``
+     - out
+     - 16
+     - corrected pixel, 14.2 unsigned, valid while ``pix_out_lv`` is high
+   * - ``pix_out_fv``, ``pix_out_lv``
+     - out
+     - 1
+     - frame and line valid towards the ISP
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - read beat: offset (15:0), previous raw (29:16), history (33:30);
+       63:34 are not read
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1
+     - read-stream handshake
+   * - ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - 1
+     - last beat of a line, first beat of a frame
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - write beat: new offset (15:0), raw (29:16), new history (33:30);
+       63:34 are zero
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1
+     - write-stream handshake
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - last beat of a line
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - bit 0 first beat of a frame, bit 1 commit (last beat of a clean frame)
+   * - ``apb_*``
+     - in, out
+     - 
+     - APB3 slave: ``paddr`` 12, ``pwdata`` and ``prdata`` 32 bits
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains, one per bit
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable, and test mode (reset bypass, clock gates open)
+
+Pixel ports
+~~~~~~~~~~~
+
+A pixel is taken on every rising edge of ``clk`` at which ``pix_in_fv`` and
+``pix_in_lv`` are high. Its corrected value is on ``pix_out_data`` with
+``pix_out_lv`` high exactly ``L = 4*T + 113`` edges later, and
+``pix_out_lv`` repeats the input line timing of the frame's real lines.
+``pix_out_fv`` rises with the first pixel of a frame and falls after its last
+pixel. ``pix_out_data`` holds its last value while ``pix_out_lv`` is low.
+Flush rows leave no trace at the pixel output. A frame that is ignored for
+``FRAME_TIMING`` leaves no output at all.
+
+Read stream
+~~~~~~~~~~~
+
+``s_axis_tready`` is high while the 16-beat FIFO has room and the main domain
+is out of reset, so the DMA may run up to 16 beats ahead of the pixels. Beats
+are used in order, one per pixel, as the specification's Errors section
+describes. While the read side drops late beats or hunts for a start beat,
+``s_axis_tready`` stays high and the beats are dropped at one a clock.
+
+Write stream
+~~~~~~~~~~~~
+
+There is one beat per real pixel, in raster order. With ``m_axis_tready``
+high it leaves at the pixel's latency ``L``. ``m_axis_tvalid`` never falls
+before its beat is taken, except in ``rst_n``. The beat whose FIFO is full
+when it arrives is lost, and that frame's last beat carries no commit.
+
+APB
+~~~
+
+A transfer takes 4 to 8 wait states (``pready`` low) while its request crosses
+into ``clk`` and back. ``pready`` is registered and rises only in the access
+phase, so ``penable`` is not decoded. Back-to-back transfers take about 10
+``pclk`` cycles each.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - APB write to a configuration register in the cycle of a unit's
+       shadow load at its frame start
+     - the shadow takes the old value, and the next frame sees the new one
+   * - APB read of a statistics or geometry register in the cycle of its
+       frame-end snapshot
+     - the old value is returned; ``FRAME_COUNT`` and ``LAST_FRAME`` change
+       one clock after ``frame_done``, and a read in that cycle or the next
+       also returns the old value
+   * - ``STATUS`` write-one-to-clear in the cycle of a new error of the same
+       bit
+     - the bit stays set
+   * - two APB writes to the same register
+     - applied in order; a transfer never starts before the previous one has
+       completed
+   * - ``rst_n`` while the last beat of a frame waits in the write FIFO
+     - the FIFO is cleared, ``m_axis_tvalid`` falls and no commit beat
+       leaves for that frame
+   * - ``rst_n`` while an APB transfer waits for the main side
+     - the transfer completes with ``pslverr`` high and no effect, unless the
+       main side had already acknowledged it, in which case it completes
+       normally and a read returns the value from before the reset
+   * - ``presetn`` during an APB transfer
+     - a write that the main side has taken up completes with its own address
+       and data, one that it has not taken up has no effect; every register
+       then holds the old value or exactly the new one
+   * - an APB transfer within about 100 ns after ``rst_n`` rises
+     - it may still see the main side in reset, and then completes with
+       ``pslverr`` high and no effect
+   * - a start beat at the FIFO head while late beats are owed and
+       ``pix_in_fv`` is low
+     - the owed count is cleared and the beat starts the next frame
+   * - a start beat at the FIFO head while hunting and ``pix_in_fv`` is high
+     - the beat is dropped
