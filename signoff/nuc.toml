@@ -130,3 +130,7 @@ hold = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added in the layout; synthesis ties the test enable low"
+
+# The extra rules take over an hour on one core each at this size, and a release leaves them out
+[decks]
+extra_rules = false
