@@ -63,4 +63,7 @@ DRC
 
 The kit's main rules (front end, back end, wells) found no marker, and so did
 three of the six parts of the extra rules. The other three parts of the extra
-rules were still running on one core each when this record was written.
+rules ran on one core each for 46 to 86 minutes without an end, and we stopped
+them, so this run has no verdict for ``drc``. The extra rules are left out of
+later runs (``[decks] extra_rules = false``), as a release of this size leaves
+them out. Three parts of them were never completed on this layout.
