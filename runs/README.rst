@@ -14,4 +14,5 @@ place-1    placement            +0.516    0.00      not timed  none      none   
 cts-1      clock tree           +0.984    0.00      +0.084     none      none   1.647 cells, 2.392 SRAM
 route-1    routed, GDS          +1.220    0.00      +0.075     1         0      1.656 cells, 2.392 SRAM
 signoff-1  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
+signoff-2  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
 =========  ===================  ========  ========  =========  ========  =====  ====================================

@@ -1,0 +1,18 @@
+name,figure,value
+nuc,bench_clocks_per_1000_pixels,1000
+nuc,bench_latency_clocks,5297
+nuc,bench_line_period_clocks,1296
+nuc,cell_area_um2,1.65578e+06
+nuc,core_area_um2,6.21966e+06
+nuc,die_area_um2,6.35915e+06
+nuc,excepted_endpoints,142
+nuc,exceptions,11
+nuc,hold_slack_ns,0.065058
+nuc,latency_over_five_lines_clocks,-1183
+nuc,max_delays_ns,9
+nuc,period_ns,9
+nuc,power_mw,144.223
+nuc,setup_slack_ns,1.16313
+nuc,synth_cells,70602
+nuc,timed_endpoints,70383
+nuc,wire_length_um,4.43325e+06
