@@ -456,6 +456,10 @@ script sized the core from the synthesized area of that RTL (run route-1) and
 now keeps it fixed, while it still prints the 63% core of the netlist it
 reads.
 
+* Planned size: about 85,000 placed cells plus the ten SRAMs at K = 4. The
+  requirements estimate about 105,000, but each stage came out at about 15,500
+  cells against the plan's 22,000, and K = 4 is the top of its range. Nothing
+  was added or cut to reach either figure.
 * Core area = (standard cells with scan flops + SRAMs) / 0.63. With 1.527 mm2
   of cells and 2.392 mm2 of SRAM this gives 6.22 mm2.
 * The core is four times as wide as it is high, 5,031.84 by 1,236.06 um, and

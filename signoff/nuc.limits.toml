@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 210000
+cells = 170000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,10 @@ max = 1000
 figure = "latency_over_five_lines_clocks"
 value = "bench_latency_clocks - 5 * bench_line_period_clocks"
 max = 320
+
+# OUTLINE
+# Fixed at RTL freeze: die 5,052.00 x 1,258.74 um from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 6355000
+max = 6363000
