@@ -11,14 +11,14 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
-eqcheck: $(EQ_NETLIST) tools/eqcheck_job.yaml tools/eqcheck_netlist.py | build
-	rm -rf build/eqcheck/$(EQ_NAME)
-	mkdir -p build/eqcheck/$(EQ_NAME)/in
+equivalence: $(EQ_NETLIST) tools/eqcheck_job.yaml tools/eqcheck_netlist.py | build
+	rm -rf build/equivalence/$(EQ_NAME)
+	mkdir -p build/equivalence/$(EQ_NAME)/in
 	$(GATESYN) ref --top nuc -G STAGES=$(STAGES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		-o build/eqcheck/$(EQ_NAME)/in/ref.v --findings build/eqcheck/$(EQ_NAME)/in/ref.findings $(RTL_FILES) \
-		> build/eqcheck/$(EQ_NAME)/ref.log 2>&1 || { tail -n 20 build/eqcheck/$(EQ_NAME)/ref.log; exit 1; }
-	python3 tools/eqcheck_netlist.py --top nuc --remove-port scan_out $(EQ_NETLIST) build/eqcheck/$(EQ_NAME)/in/net.v
-	cp -r $(EQ_HINTS) build/eqcheck/$(EQ_NAME)/in/hints
+		-o build/equivalence/$(EQ_NAME)/in/ref.v --findings build/equivalence/$(EQ_NAME)/in/ref.findings $(RTL_FILES) \
+		> build/equivalence/$(EQ_NAME)/ref.log 2>&1 || { tail -n 20 build/equivalence/$(EQ_NAME)/ref.log; exit 1; }
+	python3 tools/eqcheck_netlist.py --top nuc --remove-port scan_out $(EQ_NETLIST) build/equivalence/$(EQ_NAME)/in/net.v
+	cp -r $(EQ_HINTS) build/equivalence/$(EQ_NAME)/in/hints
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" tools/eqcheck_job.yaml \
-		> build/eqcheck/$(EQ_NAME)/job.yaml
-	cd $$(cd build/eqcheck/$(EQ_NAME) && pwd -P) && $(EQCHECK) --config job.yaml
+		> build/equivalence/$(EQ_NAME)/job.yaml
+	cd $$(cd build/equivalence/$(EQ_NAME) && pwd -P) && $(EQCHECK) --config job.yaml
