@@ -6,7 +6,8 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 SIGNOFF_CONFIG := signoff/nuc.toml
 
-.PHONY: all model rom lint bench synth area early early-place eqcheck eqcheck-final fanout-routed scan-shift-routed layout-checks signoff ci clean
+.PHONY: all model rom lint bench synth area early early-place equivalence equivalence-final fanout-routed scan-shift-routed \
+	layout-checks signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -16,8 +17,15 @@ all: lint synth
 build:
 	test -d build || { rm -f build; mkdir build; }
 
+# SOURCE TIMES
+# Make judges stages by dates, and a checkout dates every file anew. Each committed file whose content
+# was seen before gets that earlier date back, so only stages whose inputs changed are redone.
+ifeq ($(MAKELEVEL),0)
+$(shell test -d build || { rm -f build; mkdir build; }; python3 scripts/source_times.py --state build/source_times.json)
+endif
+
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 -include scripts/verify.mk
 
@@ -38,8 +46,10 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/, \
 lint:
 	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(RTL_FILES) $(SRAM_MODELS)
 
+BENCH_CORES ?= 3
+
 bench: | build
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench -j $(BENCH_CORES)
 
 # SYNTHESIS
 UNIT_AREA := $(SYNTH_DIR)/reports/unit_area.rst
@@ -60,13 +70,13 @@ early-place: build/flow/nuc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/nuc_placed.def --out build/signoff-early-place -j 4
 
 # LAYOUT
-SIGNOFF_STEPS := model rom lint synth eqcheck checks
+SIGNOFF_STEPS := model rom lint synth equivalence checks
 -include flow/flow.mk
 
 # ROUTED DESIGN
 # The routed netlist against the RTL, with scan held off, and the stage registers' fanout
-eqcheck-final: finish
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/flow/6_final.v EQ_NAME=final \
+equivalence-final: finish
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow/6_final.v EQ_NAME=final \
 		EQ_CONSTANTS='{scan_en: 0, test_mode: 0}'
 
 fanout-routed: finish
@@ -78,18 +88,39 @@ layout-checks: finish
 	signoff run $(SIGNOFF_CONFIG) --only sdc,constrained,exceptions,placement,macros,grid,routing,slack \
 		--out build/signoff-layout -j 4
 
-# CONTINUOUS INTEGRATION
-# Bench, mutants and lock on the RTL, then the full-size flow through routing, with its checks
-CI_STEPS := model rom lint bench synth eqcheck checks place floorplan-check early-place \
-	finish eqcheck-final fanout-routed scan-shift-routed layout-checks
-
 # Every chain of the routed layout shifts its own pattern through
 scan-shift-routed: finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=build/layout/nuc.def
 
-ci: $(CI_STEPS)
+tm2-spacing: finish
 
-SIGNOFF_STEPS += eqcheck-final fanout-routed scan-shift-routed longtest clock-tree
+# CONTINUOUS INTEGRATION
+# Two lanes side by side: the RTL lane (model, ROM, lint, then the bench and mutants on three cores)
+# and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
+# routing (eight threads), and the routed design's checks run side by side at the end. Each
+# sub-make runs its own list in order, so no step waits on a sibling's output.
+CI_RTL := model rom lint bench
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
+
+ci-rtl:
+	$(MAKE) --no-print-directory -j 1 $(CI_RTL)
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 synth
+	$(MAKE) --no-print-directory -j 2 ci-synth-checks ci-layout-build
+	$(MAKE) --no-print-directory -j 4 ci-routed-checks
+
+ci-synth-checks:
+	$(MAKE) --no-print-directory -j 1 equivalence checks
+
+ci-layout-build:
+	$(MAKE) --no-print-directory -j 1 place floorplan-check early-place finish
+
+ci-routed-checks: equivalence-final fanout-routed scan-shift-routed tm2-spacing layout-checks
+
+SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest clock-tree
 
 # SIGN-OFF
 # Rebuilds every step, runs the project's own checks, then the whole sign-off
@@ -97,4 +128,4 @@ signoff: $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 clean:
-	rm -rf $(SYNTH_DIR) build/rom build/eqcheck build/signoff-bench build/signoff-early
+	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

@@ -7,7 +7,7 @@ STA_SHELL ?= openroad
 
 include tools/fourstate.mk
 
-.PHONY: checks fanout clock-tree
+.PHONY: checks fanout clock-tree tm2-spacing
 
 checks: fanout reset-x
 
@@ -35,3 +35,12 @@ clock-tree: | build
 		&& grep -q '^clock tree report: done' $(CHECKS_DIR)/clock_tree.log \
 		|| { grep -v '^\[INFO' $(CHECKS_DIR)/clock_tree.log | tail -n 20; exit 1; }
 	sed -n '/^clock tree report on/,$$p' $(CHECKS_DIR)/clock_tree.log
+
+# TOPMETAL2 SPACING
+# The kit's recommended rule TM2.bR, which the sign-off decks leave out, on the final GDS
+TM2_GDS ?= build/layout/nuc.gds
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+tm2-spacing: | build
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_tm2_spacing.py $(TM2_GDS) --layer-map $(LAYER_MAP) --report $(CHECKS_DIR)/tm2_spacing.txt
