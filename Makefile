@@ -72,6 +72,8 @@ early-place: build/flow/nuc_placed.def
 # LAYOUT
 SIGNOFF_STEPS := model rom lint synth equivalence checks
 -include flow/flow.mk
+include tools/views.mk
+include scripts/views.mk
 
 # ROUTED DESIGN
 # The routed netlist against the RTL, with scan held off, and the stage registers' fanout
@@ -118,9 +120,9 @@ ci-synth-checks:
 ci-layout-build:
 	$(MAKE) --no-print-directory -j 1 place floorplan-check early-place finish
 
-ci-routed-checks: equivalence-final fanout-routed scan-shift-routed tm2-spacing layout-checks
+ci-routed-checks: equivalence-final fanout-routed scan-shift-routed tm2-spacing layout-checks views
 
-SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest clock-tree
+SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest clock-tree views
 
 # SIGN-OFF
 # Rebuilds every step, runs the project's own checks, then the whole sign-off

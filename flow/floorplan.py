@@ -33,6 +33,10 @@ PIN_CLEARANCE = 20.0  # from a corner or an SRAM edge
 PIN_LENGTH = 1.0
 PIN_WIDTH = 0.2
 SCAN_CHAINS = 16
+PIN_ORDER = Path(__file__).resolve().parent / "nuc.pin_order"
+LAYER_AXIS = {"Metal2": "x", "Metal3": "y", "Metal4": "x", "Metal5": "y"}  # the axis that a layer's pins line up along
+SIDE_AXIS = {"north": "x", "south": "x", "east": "y", "west": "y"}
+ANCHORS = re.compile(r"^(west_end|east_end|gap|middle|chains|before:(\w+):(\d+))$")
 
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -174,8 +178,49 @@ def pin_row(names, start, pitch, direction):
     return [(name, start + direction * i * pitch) for i, name in enumerate(names)]
 
 
-def bus(name, width):
-    return ["%s[%d]" % (name, i) for i in range(width)]
+def expand_ports(word):
+    bits = re.match(r"^(\w+)\[(\d+):(\d+)\]$", word)
+    if not bits:
+        return [word]
+    name, first, last = bits.group(1), int(bits.group(2)), int(bits.group(3))
+    step = 1 if last >= first else -1
+    return ["%s[%d]" % (name, i) for i in range(first, last + step, step)]
+
+
+def read_pin_order(path):
+    # One interface group a line: group, side, layer, anchor, then its ports in rising order along the edge
+    groups = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 5:
+            sys.exit("floorplan: %s:%d: expected group, side, layer, anchor and ports" % (path, number))
+        name, side, layer, anchor = words[:4]
+        anchor_match = ANCHORS.match(anchor)
+        if side not in SIDE_AXIS or LAYER_AXIS.get(layer) != SIDE_AXIS[side] or not anchor_match:
+            sys.exit("floorplan: %s:%d: side %s, layer %s or anchor %s is not known or does not fit"
+                     % (path, number, side, layer, anchor))
+        if anchor in ("west_end", "east_end", "gap") and SIDE_AXIS[side] != "x":
+            sys.exit("floorplan: %s:%d: anchor %s lies on the north or south edge" % (path, number, anchor))
+        if anchor_match.group(2) and anchor_match.group(2) not in [g["name"] for g in groups]:
+            sys.exit("floorplan: %s:%d: group %s must come first" % (path, number, anchor_match.group(2)))
+        ports = [bit for word in words[4:] for bit in expand_ports(word)]
+        groups.append({"name": name, "side": side, "layer": layer, "anchor": anchor, "ports": ports})
+    return groups
+
+
+def read_ports(path):
+    ports = []
+    for _, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                                            Path(path).read_text(), re.M):
+        for name in names.split(","):
+            name = name.strip()
+            if msb:
+                ports += ["%s[%d]" % (name, i) for i in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1)]
+            else:
+                ports.append(name)
+    return ports
 
 
 def main():
@@ -184,6 +229,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--sram-lef", required=True, nargs="+")
+    parser.add_argument("--pin-order", default=str(PIN_ORDER))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -195,6 +241,15 @@ def main():
     sram_sizes, sram_pin_edges = read_lef_macros(args.sram_lef)
     cells = read_netlist(args.netlist)
     unit_areas = read_unit_areas(args.areas)
+    pin_groups = read_pin_order(args.pin_order)
+
+    ordered = [port for group in pin_groups for port in group["ports"]]
+    netlist_ports = read_ports(args.netlist)
+    faults = ["%s is placed twice" % port for port in sorted({p for p in ordered if ordered.count(p) > 1})]
+    faults += ["%s has no place" % port for port in sorted(set(netlist_ports) - set(ordered))]
+    faults += ["%s is no port of the netlist" % port for port in sorted(set(ordered) - set(netlist_ports))]
+    if faults:
+        sys.exit("floorplan: %s: %s" % (args.pin_order, ", ".join(faults)))
 
     for master in (WIDE_SRAM, NARROW_SRAM):
         if sram_pin_edges.get(master) != {"bottom"}:
@@ -274,14 +329,12 @@ def main():
     spread = sum(a for u, a in unit_areas.items() if u not in named)
     named_area = sum(unit_areas.get(u, 0.0) for u in named)
 
-    north_pins = ["pclk", "presetn"] + bus("apb_paddr", 12) + ["apb_psel", "apb_penable", "apb_pwrite"]
-    north_pins += bus("apb_pwdata", 32) + bus("apb_prdata", 32) + ["apb_pready", "apb_pslverr"]
-    south_west_pins = bus("s_axis_tdata", 64) + ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast", "s_axis_tuser[0]"]
-    south_east_pins = bus("m_axis_tdata", 64) + ["m_axis_tvalid", "m_axis_tready", "m_axis_tlast"] + bus("m_axis_tuser", 2)
-    north_east_pins = bus("pix_out_data", 16) + ["pix_out_fv", "pix_out_lv"]
-    pitch_x = PIN_PITCH_TRACKS * TRACK_X
-    west_pin_span = max(len(north_pins), len(south_west_pins)) * pitch_x + 2 * PIN_CLEARANCE
-    east_pin_span = max(len(north_east_pins), len(south_east_pins)) * pitch_x + 2 * PIN_CLEARANCE
+    # The end regions hold the groups at the ends of the north and south edges
+    pitch = {"x": PIN_PITCH_TRACKS * TRACK_X, "y": PIN_PITCH_TRACKS * TRACK_Y}
+    end_pins = {end: max([len(g["ports"]) for g in pin_groups if g["anchor"] == end and SIDE_AXIS[g["side"]] == "x"]
+                         or [0]) for end in ("west_end", "east_end")}
+    west_pin_span = end_pins["west_end"] * pitch["x"] + 2 * PIN_CLEARANCE
+    east_pin_span = end_pins["east_end"] * pitch["x"] + 2 * PIN_CLEARANCE
 
     # An end region is at least as wide as its pins need, and as the side of a square that holds one
     # of its units at the logic density, so its units stacked along the edge do not stretch
@@ -354,48 +407,55 @@ def main():
     # PINS
     pins = []
 
-    def add_edge_pins(side, names_and_positions):
+    def add_edge_pins(side, layer, names_and_positions):
         for name, position in names_and_positions:
             if side in ("north", "south"):
                 px = snap(position, TRACK_X)
                 py = die[3] - PIN_LENGTH / 2 if side == "north" else PIN_LENGTH / 2
-                layer, size = "Metal2", (PIN_WIDTH, PIN_LENGTH)
+                size = (PIN_WIDTH, PIN_LENGTH)
             else:
                 py = snap(position, TRACK_Y)
                 px = die[2] - PIN_LENGTH / 2 if side == "east" else PIN_LENGTH / 2
-                layer, size = "Metal3", (PIN_LENGTH, PIN_WIDTH)
+                size = (PIN_LENGTH, PIN_WIDTH)
             pins.append({"name": name, "side": side, "layer": layer,
                          "x": fixed(px), "y": fixed(py), "size": list(size)})
 
-    north_free = free_stretches("north")
-    south_free = free_stretches("south")
-    add_edge_pins("north", pin_row(north_pins, north_free[0][0] + PIN_CLEARANCE, pitch_x, 1))
-    add_edge_pins("north", pin_row(list(reversed(north_east_pins)), north_free[-1][1] - PIN_CLEARANCE, pitch_x, -1))
-    add_edge_pins("south", pin_row(south_west_pins, south_free[0][0] + PIN_CLEARANCE, pitch_x, 1))
-    add_edge_pins("south", pin_row(list(reversed(south_east_pins)), south_free[-1][1] - PIN_CLEARANCE, pitch_x, -1))
-
-    middle = (core[0] + core[2]) / 2
-    inner = south_free[1:-1] or south_free
-    gap = min(inner, key=lambda s: abs((s[0] + s[1]) / 2 - middle))
-    gap_centre = (gap[0] + gap[1]) / 2
-    add_edge_pins("south", [("clk", gap_centre), ("rst_n", gap_centre - pitch_x)])
-
-    pitch_y = PIN_PITCH_TRACKS * TRACK_Y
-    centre_y = (core[1] + core[3]) / 2
-    pixel_in = bus("pix_in_data", 14) + ["pix_in_fv", "pix_in_lv"]
-    pixel_start = centre_y - (len(pixel_in) - 1) * pitch_y / 2
-    add_edge_pins("west", pin_row(pixel_in, pixel_start, pitch_y, 1))
-    add_edge_pins("west", pin_row(["scan_en", "test_mode"], pixel_start - 4 * pitch_y, pitch_y, -1))
-    band = core_height / SCAN_CHAINS
-    taken = [(p["y"] - pitch_y, p["y"] + pitch_y) for p in pins if p["side"] == "west"]
-    scan_in = []
-    for i in range(SCAN_CHAINS):
-        y = core[1] + (i + 0.5) * band
-        while any(low < y < high for low, high in taken):
-            y -= pitch_y
-        scan_in.append(("scan_in[%d]" % i, y))
-    add_edge_pins("west", scan_in)
-    add_edge_pins("east", [("scan_out[%d]" % i, core[1] + (i + 0.5) * band) for i in range(SCAN_CHAINS)])
+    # Each group is placed from its anchor: forward from a first port, backward from a last one
+    free = {side: free_stretches(side) for side in ("north", "south")}
+    extent = {"x": (core[0], core[2], core_width), "y": (core[1], core[3], core_height)}
+    first_position = {}
+    gap = None
+    for group in pin_groups:
+        side, ports, anchor = group["side"], group["ports"], group["anchor"]
+        along = SIDE_AXIS[side]
+        step = pitch[along]
+        low, high, length = extent[along]
+        before = ANCHORS.match(anchor).group(2)
+        if anchor == "west_end":
+            row = pin_row(ports, free[side][0][0] + PIN_CLEARANCE, step, 1)
+        elif anchor == "east_end":
+            row = pin_row(list(reversed(ports)), free[side][-1][1] - PIN_CLEARANCE, step, -1)
+        elif anchor == "gap":
+            middle = (low + high) / 2
+            inner = free[side][1:-1] or free[side]
+            gap = min(inner, key=lambda s: abs((s[0] + s[1]) / 2 - middle))
+            row = pin_row(list(reversed(ports)), (gap[0] + gap[1]) / 2, step, -1)
+        elif anchor == "middle":
+            row = pin_row(ports, (low + high) / 2 - (len(ports) - 1) * step / 2, step, 1)
+        elif before:
+            distance = int(ANCHORS.match(anchor).group(3))
+            row = pin_row(list(reversed(ports)), first_position[before] - distance * step, step, -1)
+        else:
+            band = length / len(ports)
+            taken = [(p[along] - step, p[along] + step) for p in pins if p["side"] == side]
+            row = []
+            for i, name in enumerate(ports):
+                position = low + (i + 0.5) * band
+                while any(bottom < position < top for bottom, top in taken):
+                    position -= step
+                row.append((name, position))
+        first_position[group["name"]] = min(position for _, position in row)
+        add_edge_pins(side, group["layer"], row)
 
     # CHECKS
     for pin in pins:
@@ -428,7 +488,7 @@ def main():
         "pin_edge_keepout": PIN_EDGE_KEEPOUT,
         "row_halo": ROW_HALO,
         "scan_chains": SCAN_CHAINS,
-        "clock_gap": [fixed(gap[0]), fixed(gap[1])],
+        "clock_gap": [fixed(gap[0]), fixed(gap[1])] if gap else None,
         "columns": [{k: (round(v, 3) if isinstance(v, float) else v) for k, v in c.items()} for c in columns],
         "srams": placed,
         "pins": pins,
@@ -477,7 +537,8 @@ def main():
         print("  %-7s x %8.2f .. %8.2f  width %7.2f  logic %8.0f um2  density %.1f%%"
               % (column["name"], column["x0"], column["x1"], column["x1"] - column["x0"],
                  column["logic_area"], 100 * column["logic_density"]))
-    print("clock pins in the gap %.2f .. %.2f" % gap)
+    if gap:
+        print("clock pins in the gap %.2f .. %.2f" % gap)
 
 
 def unit_pattern(unit):

@@ -47,7 +47,7 @@ route-slack: $(LAYOUT_FINAL)/nuc.def $(LAYOUT_FINAL)/nuc.gds
 
 # FLOORPLAN
 $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/floorplan.json &: \
-		flow/floorplan.py $(SYNTH_NETLIST) $(UNIT_AREA)
+		flow/floorplan.py flow/nuc.pin_order $(SYNTH_NETLIST) $(UNIT_AREA)
 	mkdir -p $(LAYOUT_DIR)
 	python3 flow/floorplan.py --areas $(UNIT_AREA) --netlist $(SYNTH_NETLIST) \
 		--cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEFS) --out $(LAYOUT_DIR)

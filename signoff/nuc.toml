@@ -134,3 +134,17 @@ reason = "scan flops, chains and the clock gates' test enable are added in the l
 # The extra rules take over an hour on one core each at this size, and a release leaves them out
 [decks]
 extra_rules = false
+
+# HAND-OFF VIEWS
+# The LEF, both Liberty files and the pin list under views/ are the ones that make views writes
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
