@@ -7,7 +7,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SIGNOFF_CONFIG := signoff/nuc.toml
 
 .PHONY: all model rom lint bench synth area early early-place equivalence equivalence-final fanout-routed scan-shift-routed \
-	layout-checks signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
+	layout-checks clock-tree-routed signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -96,6 +96,11 @@ scan-shift-routed: finish
 
 tm2-spacing: finish
 
+# Insertion delay and skew of the routed tree, on the parasitics that the views extract
+clock-tree-routed: views
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_SPEF_SLOW=$(VIEWS_DIR)/nuc_$(SLOW_CORNER).spef \
+		CLOCK_TREE_SPEF_FAST=$(VIEWS_DIR)/nuc_$(FAST_CORNER).spef
+
 # CONTINUOUS INTEGRATION
 # Two lanes side by side: the RTL lane (model, ROM, lint, then the bench and mutants on three cores)
 # and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
@@ -122,12 +127,15 @@ ci-layout-build:
 
 ci-routed-checks: equivalence-final fanout-routed scan-shift-routed tm2-spacing layout-checks views
 
-SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest clock-tree views
+SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest views clock-tree-routed
 
 # SIGN-OFF
 # Rebuilds every step, runs the project's own checks, then the whole sign-off
+SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?=
+
 signoff: $(SIGNOFF_STEPS)
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early
