@@ -30,7 +30,7 @@ a deliberately broken input, listed below.
      - A copy of the RTL, and a copy of the synthesized netlist, in which the
        frame window flop of ``u_out`` has lost its reset
    * - Clock tree
-     - ``clock-tree``
+     - ``clock-tree``, ``clock-tree-routed``
      - Insertion delay and skew per clock and corner
      - None, figures only
      - The unplaced design, a truncated DEF, an SDC without clocks and a SPEF
@@ -40,6 +40,25 @@ a deliberately broken input, listed below.
      - Left to the floorplan check of the placed design
      - 62% to 72%
      - Not repeated here
+   * - TopMetal2 spacing
+     - ``tm2-spacing``
+     - Space between TopMetal2 lines over 5 um wide and their neighbours,
+       over parallel runs of more than 50 um, on the final GDS
+     - 5 um
+     - Two 6 um lines 4 um apart over 60 um, a missing GDS and a layer map
+       without TopMetal2
+   * - Views
+     - ``views``
+     - The hand-off LEF, both Liberty files, the routed netlist, the DEF and
+       the pin list against each other
+     - Equal ports, sizes and pins; fast arcs faster than slow
+     - A slow model given as the fast one, a moved and a turned pin in the
+       LEF, a cut Liberty file, a moved clock pin in the plan
+   * - IR drop by feed
+     - ``ir-feeds``
+     - Static drop under four ways of feeding the TopMetal1 pins
+     - None, figures only
+     - Not applicable (figures for the integration notes)
 
 Fanout
 ------
@@ -127,12 +146,12 @@ records. The report fails when an input is missing, the design is not placed,
 the SDC defines no clock, a clock reaches no flip-flop, a SPEF is given for
 only one corner, or the timer gives no arrival at a sink.
 
-The design has no clock tree yet. We ran the report on a small placed block
-of 147 flip-flops and one 1024x32 SRAM after its clock tree, with estimated
-wires, and after routing, with its SPEF read for both corners. On the
-design's placed DEF, before the tree, it ran in about 20 seconds, but its
-figures there describe one unbuffered clock net and mean nothing. On the
-synthesized design it read the SDC and then refused the unplaced DEF.
+``make clock-tree-routed``, which ``make signoff`` runs, reads the routed
+DEF with the slow and fast SPEF files that ``make views`` extracts. Before the
+design had a tree we ran the report on a small placed block of 147
+flip-flops and one 1024x32 SRAM, after its clock tree with estimated wires
+and after routing with its SPEF read for both corners. On the unplaced
+synthesized design it read the SDC and then refused the DEF.
 
 Utilization
 -----------
@@ -260,3 +279,63 @@ middle of chains 1 and 2 swapped, both chains failed and each was reported to
 carry the other's input. With a copy of the report that gave chain 3 one
 flip-flop more, chain 3 failed on its length. A missing DEF or report stops
 the target before the bench runs.
+
+TopMetal2 spacing
+-----------------
+
+The kit's recommended rule TM2.bR asks that a TopMetal2 line wider than 5 um
+keep 5 um from its neighbours where they run side by side for more than
+50 um, in power straps and rings too. The sign-off decks leave the
+recommended rules out, so ``scripts/check_tm2_spacing.py`` measures it on the
+final GDS with KLayout.
+
+* It takes the GDS numbers of TopMetal1 and TopMetal2 by name from the flow
+  platform's layer map, and counts every purpose of TopMetal2 (wires, pins
+  and fill) as metal.
+* It opens the TopMetal2 region by 2.5 um to find the parts of lines wider
+  than 5 um, and reports each pair of edges between such a part and any
+  TopMetal2 shape that face each other closer than 5 um over a projection of
+  more than 50 um.
+* It fails when the GDS cannot be read, when it has more than one top cell,
+  when the layer map has no TopMetal1 or TopMetal2, and when the GDS holds no
+  TopMetal1 shape, which would mean that its layers were not read as
+  expected.
+
+The block draws nothing on TopMetal2, so the check reports zero shapes on the
+final layout and passes, with 14,876 TopMetal1 shapes read. We saw it fail on
+a drawn pair of 6 um lines 4 um apart over 60 um (two edge pairs reported),
+and on a 6 um fill line 4 um from a 2 um line over 60 um. It passed, as it
+should, on the same pair 5 um apart, over only 40 um, and with lines 4 um
+wide. It stopped with an error on a missing GDS and on a layer map without
+TopMetal2.
+
+Views
+-----
+
+``scripts/check_views.py`` runs at the end of ``make views``. It holds the
+LEF, both Liberty files, the routed netlist, the DEF, the pin list and the
+floorplan to each other: the same ports with the same directions and bus
+widths, the LEF size equal to the die, every pin of the LEF and of the pin
+list equal to the DEF's and on its planned side and layer, every
+clock-to-output arc of the fast model faster than the slow one at every
+point of its table, and a setup arc on every input that reaches a register.
+
+We saw it fail on four bad inputs. With the slow model given as the fast
+one, all 3,852 table points of the clock-to-output check failed. With
+``pix_in_lv`` moved by one track and ``scan_en`` turned into an output in a
+copy of the LEF, the direction and the DEF rectangle checks failed. A
+Liberty file cut short could not be read. A plan with ``clk`` moved by
+1.92 um failed the planned-side-and-layer check. Through make, a failed check
+leaves no report.
+
+IR drop by feed
+---------------
+
+``make ir-feeds`` runs ``scripts/ir_sources.tcl`` on the routed DEF at the
+typical corner with the flow's parasitics and default activity. It gives the
+worst static drop when every TopMetal1 strap is held at the supply over its
+whole length (as sign-off does), when each strap is fed over 3.2 um every
+100 um or 200 um, as where TopMetal2 straps of the SoC cross it, and when
+only the strap ends at the north and south edges are fed. The figures go
+into the integration notes (Power) and run ir-1, and have no limit of their
+own.

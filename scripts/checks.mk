@@ -7,7 +7,7 @@ STA_SHELL ?= openroad
 
 include tools/fourstate.mk
 
-.PHONY: checks fanout clock-tree tm2-spacing
+.PHONY: checks fanout clock-tree tm2-spacing ir-feeds
 
 checks: fanout reset-x
 
@@ -44,3 +44,20 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 tm2-spacing: | build
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_tm2_spacing.py $(TM2_GDS) --layer-map $(LAYER_MAP) --report $(CHECKS_DIR)/tm2_spacing.txt
+
+# IR DROP BY FEED
+# Figures for the integration notes, with no limit of their own: the drop under four ways of feeding
+# the TopMetal1 pins, at the typical corner with the flow's parasitics and default activity
+IR_FEEDS := pins crossings-100 crossings-200 ends
+
+ir-feeds: | build
+	for feed in $(IR_FEEDS); do \
+		mkdir -p $(CHECKS_DIR)/ir/$$feed; \
+		IR_FEED=$${feed%%-*} IR_PITCH=$$(echo $$feed | sed -n 's/.*-//p') IR_DEF=build/layout/nuc.def \
+		IR_CORNER=typ_1p20V_25C IR_SDC=constraints/nuc_func.sdc IR_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+		IR_VOLTS=1.2 IR_OUT=$(CHECKS_DIR)/ir/$$feed \
+		$(STA_SHELL) -no_init -threads 4 -exit scripts/ir_sources.tcl > $(CHECKS_DIR)/ir/$$feed/run.log 2>&1 \
+		&& grep -q '^ir sources: done' $(CHECKS_DIR)/ir/$$feed/run.log \
+		|| { tail -n 20 $(CHECKS_DIR)/ir/$$feed/run.log; exit 1; }; \
+		grep '^ir sources: \(corner\|feed\)' $(CHECKS_DIR)/ir/$$feed/run.log; \
+	done
