@@ -69,7 +69,8 @@
       "+test=backpressure",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -229,8 +229,10 @@ Write stream
 
 There is one beat per real pixel, in raster order. With ``m_axis_tready``
 high it leaves at the pixel's latency ``L``. ``m_axis_tvalid`` never falls
-before its beat is taken, except in ``rst_n``. The beat whose FIFO is full
-when it arrives is lost, and that frame's last beat carries no commit.
+before its beat is taken, except in ``rst_n``. Bits 63:34 of
+``m_axis_tdata`` are zero in every cycle, whether a beat is offered or not.
+The beat whose FIFO is full when it arrives is lost, and that frame's last
+beat carries no commit.
 
 APB
 ~~~

@@ -458,6 +458,23 @@ module nuc_tb;
         rst_low_seen = !rst_n;
     endfunction
 
+    // OUTPUTS BETWEEN VALID CYCLES
+    // pix_out_data holds while pix_out_lv is low, and m_axis_tdata[63:34] is
+    // zero in every cycle. Both are judged only once rst_n has acted.
+    logic [15:0] pix_data_before = '0;
+    bit pix_data_known = 0;
+
+    function automatic void check_idle_outputs();
+        if (checks_armed && rst_n && pix_data_known && !pix_out_lv && pix_out_data !== pix_data_before)
+            fail($sformatf("pixel out: data changed from %h to %h while line valid is low",
+                           pix_data_before, pix_out_data));
+        if (checks_armed && m_axis_tdata[63:34] !== 30'd0)
+            fail($sformatf("write stream: tdata[63:34] is %h, not zero (tvalid %b)",
+                           m_axis_tdata[63:34], m_axis_tvalid));
+        pix_data_before = pix_out_data;
+        pix_data_known = checks_armed && rst_n;
+    endfunction
+
     always @(negedge pclk) begin
         #2.0;
         if (!presetn && presetn_low_seen && checks_armed && apb_pready !== 1'b0)
@@ -488,6 +505,7 @@ module nuc_tb;
                     close_write_record();
             end
             check_reset_outputs();
+            check_idle_outputs();
             if (cycle >= trace_from && cycle < trace_to)
                 $display("trace %0d in %b%b %h rd %b%b%b%b %h out %b%b %h wr %b%b%b%b %h",
                          cycle + 1, pix_in_fv, pix_in_lv, pix_in_data,
@@ -1136,6 +1154,7 @@ module nuc_tb;
             "backpressure": run_backpressure();
             "config":       run_config();
             "random":       run_random();
+            "limits":       run_limits();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         end_run();

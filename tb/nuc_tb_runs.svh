@@ -129,12 +129,12 @@
     // Motion and history changes in the last row, at six lines of blanking and
     // at more, and aborts in the last line with a DMA that commits only on the
     // commit beat.
-    // The last row must hold motion, a history under HIST_MIN and moved offsets
-    function automatic void check_last_row(nuc_tb_frame frame);
+    // A row must hold motion, a history under HIST_MIN and moved offsets
+    function automatic void check_row_exercised(nuc_tb_frame frame, int row, string run);
         int moving = 0;
         int young = 0;
         int moved = 0;
-        for (int i = (frame.height - 1) * frame.width; i < frame.pixels(); i++) begin
+        for (int i = row * frame.width; i < (row + 1) * frame.width; i++) begin
             int history = int'(frame.write_beat[i][33:30]);
             if (history == 0)
                 moving++;
@@ -143,10 +143,14 @@
             if (frame.write_beat[i][15:0] != frame.offset[i])
                 moved++;
         end
-        note($sformatf("frame %0d last row: %0d pixels masked by motion, %0d by history, %0d offsets moved",
-                       frame.number, moving, young, moved));
+        note($sformatf("frame %0d row %0d: %0d pixels masked by motion, %0d by history, %0d offsets moved",
+                       frame.number, row, moving, young, moved));
         if (moving == 0 || young == 0 || moved == 0)
-            fail($sformatf("lastrow: frame %0d does not exercise its last row", frame.number));
+            fail($sformatf("%s: frame %0d does not exercise its row %0d", run, frame.number, row));
+    endfunction
+
+    function automatic void check_last_row(nuc_tb_frame frame);
+        check_row_exercised(frame, frame.height - 1, "lastrow");
     endfunction
 
     task automatic run_lastrow();
@@ -919,5 +923,78 @@
             settings.exp_height = rows;
             program_settings(settings);
         end
+        wait_frame_done(frame);
+    endtask
+
+    // LIMITS
+    // A frame of one line at an EXP_HEIGHT of one, a read lag that crosses one
+    // frame boundary, a weight written at a frame start at six lines of
+    // blanking, and motion and history changes in row 0.
+    task automatic run_limits();
+        nuc_tb_settings settings = working_settings();
+        nuc_tb_frame frame;
+        nuc_tb_frame behind;
+        nuc_tb_read_plan plan;
+        int rows = 6;
+        int beat;
+        watchdog_ns = 3_500_000;
+        settings.hist_min = 3;
+        settings.motion_thr = 40;
+        start_run(rows, settings, 400);
+        scene.block_top = 0;
+        scene.block_bottom = 1;
+        scene.block_speed = 36;
+
+        clean_frame(rows, 6, "first", frame);
+        clean_frame(rows, 6, "row 0 moves", frame);
+        check_row_exercised(frame, 0, "limits");
+
+        // The specification sets GEOMETRY for every frame of a single line
+        wait_cycle(frame.first_sample + 100);
+        settings.exp_height = 1;
+        reg_write(REG_EXP_HEIGHT, 32'd1);
+        frame = new_frame(1, 6, "one line at an EXP_HEIGHT of one");
+        prepare(frame, plan, 1);
+        frame.abort_pixel = frame.pixels();
+        frame.status = GEOMETRY;
+        launch(frame, plan);
+        wait_cycle(frame.first_sample + 100);
+        settings.exp_height = rows;
+        reg_write(REG_EXP_HEIGHT, 32'(rows));
+        clean_frame(rows, 6, "after a frame of one line", frame);
+
+        // The DMA stalls in the last row and resumes after the next frame began.
+        // Its late beats cross that one frame boundary, so the start beat is
+        // checked at (0,0) and no sync fault is raised.
+        frame = new_frame(rows, 6, "read stall into the next frame");
+        prepare(frame, plan);
+        beat = frame.pixels() - 200;
+        frame.set_nobeat(beat, frame.pixels() - 1);
+        frame.abort_pixel = beat;
+        frame.status = RD_UNDERRUN;
+        launch(frame, plan);
+        behind = new_frame(rows, 6, "beats still owed to the frame before");
+        plan.add_stall(beat, int'(behind.first_sample + 100 - frame.sample_cycle(beat)));
+        prepare(behind, plan);
+        behind.set_nobeat(0, behind.pixels() - 1);
+        behind.abort_pixel = 0;
+        behind.status = RD_UNDERRUN;
+        launch(behind, plan);
+        clean_frame(rows, 9, "after a lag across one frame boundary", frame);
+
+        // A weight written just after the frame's first pixel, at six lines of
+        // blanking, while the front end takes its copy and before the stages
+        // take theirs: every unit uses the old value for that frame, or every
+        // unit the new one
+        frame = new_frame(rows, 6, "weight written at the frame start");
+        prepare(frame, plan);
+        frame.alternative = frame.variant();
+        frame.alternative.settings = settings_now.copy();
+        frame.alternative.settings.weight[0] = 30;
+        launch(frame, plan);
+        wait_cycle(frame.first_sample + 4);
+        settings.weight[0] = 30;
+        reg_write(REG_WEIGHT, 32'd30);
+        clean_frame(rows, 6, "after a weight written at the frame start", frame);
         wait_frame_done(frame);
     endtask
