@@ -28,6 +28,7 @@ include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 -include scripts/verify.mk
+include tests/proofs/proofs.mk
 
 # MODEL
 model:
@@ -70,7 +71,7 @@ early-place: build/flow/nuc_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/nuc_placed.def --out build/signoff-early-place -j 4
 
 # LAYOUT
-SIGNOFF_STEPS := model rom lint synth equivalence checks
+SIGNOFF_STEPS := model rom lint mutant-proofs synth equivalence checks
 -include flow/flow.mk
 include tools/views.mk
 include scripts/views.mk
@@ -102,11 +103,12 @@ clock-tree-routed: views
 		CLOCK_TREE_SPEF_FAST=$(VIEWS_DIR)/nuc_$(FAST_CORNER).spef
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: the RTL lane (model, ROM, lint, then the bench and mutants on three cores)
+# Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, then the bench and mutants
+# on three cores)
 # and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
 # routing (eight threads), and the routed design's checks run side by side at the end. Each
 # sub-make runs its own list in order, so no step waits on a sibling's output.
-CI_RTL := model rom lint bench
+CI_RTL := model rom lint mutant-proofs bench
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout

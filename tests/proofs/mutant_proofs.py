@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+RTL = ROOT / "rtl"
+BOXES = ROOT / "tests" / "proofs" / "sram_boxes.sv"
+
+# Yosys steps from SystemVerilog to an AIGER file, registers starting at zero
+TO_AIGER = ("hierarchy -top {top}; {extra} memory; async2sync; flatten; opt_clean; techmap; opt -fast; "
+            "dffunmap; setundef -init -zero; aigmap; opt_clean; write_aiger -zinit {aiger}")
+
+
+def edit(source, target, replace=(), rename=()):
+    """Copy source to target with each text replaced exactly once and whole words renamed."""
+    text = Path(source).read_text()
+    for old, new in replace:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"{source}: '{old.strip()}' occurs {count} times, expected once")
+        text = text.replace(old, new)
+    for old, new in rename:
+        text, count = re.subn(rf"\b{re.escape(old)}\b", new, text)
+        if count == 0:
+            sys.exit(f"{source}: no '{old}' to rename")
+    Path(target).write_text(text)
+    return Path(target)
+
+
+def aiger(work, name, files, top, extra=""):
+    target = work / f"{name}.aig"
+    script = TO_AIGER.format(top=top, extra=extra, aiger=target)
+    command = ["yosys", "-q", "-l", str(work / f"{name}.yosys.log"), "-p",
+               f"read_slang {' '.join(str(f) for f in files)} --top {top}; {script}"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0 or not target.exists():
+        sys.exit(f"{name}: yosys failed\n{result.stdout}{result.stderr}")
+    return target
+
+
+def abc(work, name, command):
+    result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=600)
+    (work / f"{name}.abc.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        sys.exit(f"{name}: yosys-abc failed\n{result.stdout}{result.stderr}")
+    return result.stdout
+
+
+def verdict(output):
+    if "Networks are equivalent" in output or "Property proved" in output:
+        return "equal"
+    if "NOT EQUIVALENT" in output or "was asserted" in output:
+        return "different"
+    return "undecided"
+
+
+def expect(name, output, wanted):
+    seen = verdict(output)
+    line = next((l for l in output.splitlines() if "quivalent" in l or "EQUIVALENT" in l or "roved" in l or "asserted" in l
+                 or "UNDECIDED" in l), "no verdict line")
+    print(f"{name:34s} {seen:10s} (expected {wanted}): {line.strip()}")
+    return seen == wanted
+
+
+# SEED SQUARE
+# Bit 3 of y0*y0 stuck at 0 in the second-last stage. A square is never 8 modulo 16,
+# so the bit never decides the rounding at bit 15. The control clears bit 14.
+def seed_square(work):
+    multiplier = [RTL / "nuc_multiplier.sv", RTL / "nuc_rsqrt_rom.sv"]
+    gold = aiger(work, "seed_gold", multiplier + [RTL / "nuc_rsqrt.sv"], "nuc_rsqrt")
+    results = []
+    for name, mask, wanted in (("seed_mutant", "32'h0000_0008", "equal"), ("seed_control", "32'h0000_4000", "different")):
+        copy = edit(RTL / "nuc_rsqrt.sv", work / f"{name}.sv", rename=[("nuc_rsqrt", "nuc_rsqrt_gate")], replace=[
+            ("    logic [31:0] seed_square;\n",
+             "    logic [31:0] seed_square;\n    logic [31:0] seed_square_full;\n\n"
+             f"    assign seed_square = seed_square_full & ~{mask};\n"),
+            (".product (seed_square)", ".product (seed_square_full)")])
+        gate = aiger(work, name, multiplier + [copy], "nuc_rsqrt_gate")
+        results.append(expect(name, abc(work, name, f"dsec {gold} {gate}"), wanted))
+    return all(results)
+
+
+# FRONT RAM 2, BIT 31
+# The write data register's bit 31 stuck at 1. With a full bit mask the pin reaches only
+# column 31 of the memory, so the mutant's copy reads that bit as a free input and its pin
+# is compared at the value of the RTL. The control does the same to bit 1, which is read.
+PORT_END = "    output logic [8:0]   out_side\n);"
+PORT_FREE = "    output logic [8:0]   out_side,\n    input  logic         proof_column\n);"
+
+
+def front_ram2(work):
+    source = RTL / "nuc_front.sv"
+    gold_copy = edit(source, work / "front_gold.sv", replace=[(PORT_END, PORT_FREE)])
+    gold = aiger(work, "front_gold", [BOXES, gold_copy], "nuc_front", "expose -evert t:nuc_sram_1024x32;")
+    results = []
+    for name, bit, wanted in (("front_mutant", 31, "equal"), ("front_control", 1, "different")):
+        pin = "{1'b0, ram2_write_data[30:0]}" if bit == 31 else "{ram2_write_data[31:2], 1'b0, ram2_write_data[0]}"
+        read = ("{proof_column, ram2_read_data[30:0]}" if bit == 31
+                else "{ram2_read_data[31:2], proof_column, ram2_read_data[0]}")
+        copy = edit(source, work / f"{name}.sv", rename=[("nuc_front", "nuc_front_gate")], replace=[
+            (PORT_END, PORT_FREE),
+            ("    logic [31:0] ram2_write_data;\n",
+             "    logic [31:0] ram2_write_data;\n    logic [31:0] ram2_write_stored;\n\n"
+             f"    assign ram2_write_data = ram2_write_stored | (32'd1 << {bit});\n"),
+            ("ram2_write_data <= {30'd0", "ram2_write_stored <= {30'd0"),
+            (".write_data (ram2_write_data),", f".write_data ({pin}),"),
+            ("above2_word <= ram2_read_data;", f"above2_word <= {read};")])
+        gate = aiger(work, name, [BOXES, copy], "nuc_front_gate", "expose -evert t:nuc_sram_1024x32;")
+        results.append(expect(name, abc(work, name, f"dsec {gold} {gate}"), wanted))
+    return all(results)
+
+
+# LAST STAGE, RAW OF A FORWARDED ROW
+# Stage 3 with its slot_compute[4] stuck at 1 in the raw multiplexer. A copy of the raw
+# pipeline with the mutant runs beside the RTL's and shares its control, and proof_bad
+# rises if the copy's raw differs on a pixel that the output unit takes, or its corrected
+# value does. The output unit is then shown to ignore the raw of flush slots. The
+# controls claim too much: the raw of every slot, and the raw of real pixels ignored.
+def last_stage(work):
+    stage_files = [BOXES] + [RTL / f"{n}.sv" for n in ("nuc_multiplier", "nuc_rsqrt_rom", "nuc_rsqrt", "nuc_normalize")]
+    results = []
+    for name, taken, wanted in (("stage_mutant", "out_valid & ~out_flush", "equal"),
+                                ("stage_control", "out_valid", "different")):
+        copy = edit(RTL / "nuc_stage.sv", work / f"{name}.sv", replace=[
+            ("    output logic [148:0] out_cfg_stage\n);",
+             "    output logic [148:0] out_cfg_stage,\n    output logic         proof_bad\n);"),
+            ("    assign upper_offset_read = slot_compute[STEP_UPPER-1] ? a_pixel[15:0] : 16'd0;\n",
+             "    assign upper_offset_read = slot_compute[STEP_UPPER-1] ? a_pixel[15:0] : 16'd0;\n" + f"""
+    // MUTANT COPY OF THE RAW PIPELINE
+    logic [13:0]        mutant_raw_read;
+    logic [13:0]        mutant_raw [STEP_UPPER:LATENCY-1];
+    logic [13:0]        mutant_out_raw;
+    logic signed [19:0] mutant_corrected;
+
+    assign mutant_raw_read = 1'b1 ? a_pixel[29:16] : 14'd0;
+
+    always_ff @(posedge clk) begin
+        if (slot_valid[STEP_UPPER-1]) begin
+            mutant_raw[STEP_UPPER] <= mutant_raw_read;
+        end
+        if (slot_compute[STEP_UPPER-1]) begin
+            mutant_corrected <= $signed({{2'b00, mutant_raw_read, 4'd0}}) - 20'(signed'(upper_offset_read));
+        end
+        for (int step = STEP_UPPER + 1; step < LATENCY; step++) begin
+            if (slot_valid[step-1]) begin
+                mutant_raw[step] <= mutant_raw[step-1];
+            end
+        end
+        if (slot_valid[LATENCY-1]) begin
+            mutant_out_raw <= mutant_raw[LATENCY-1];
+        end
+    end
+
+    assign proof_bad = ({taken} & (out_raw != mutant_out_raw))
+                     | (mutant_corrected != upper_corrected[STEP_UPPER]);
+""")])
+        model = aiger(work, name, stage_files + [copy], "nuc_stage",
+                      "expose -evert t:nuc_sram_1024x64; delete -port o:* w:proof_bad %d;")
+        results.append(expect(name, abc(work, name, f"read {model}; pdr -T 300"), wanted))
+
+    port_end = "    output logic        frame_committed\n);"
+    port_free = "    output logic        frame_committed,\n    input  logic [13:0] proof_raw\n);"
+    fifo = RTL / "nuc_fifo.sv"
+    gold_copy = edit(RTL / "nuc_out.sv", work / "out_gold.sv", replace=[(port_end, port_free)])
+    gold = aiger(work, "out_gold", [fifo, gold_copy], "nuc_out")
+    for name, kept, wanted in (("out_flush_raw_free", "real_pixel", "equal"), ("out_control", "in_flush", "different")):
+        copy = edit(RTL / "nuc_out.sv", work / f"{name}.sv", rename=[("nuc_out", "nuc_out_gate")], replace=[
+            (port_end, port_free),
+            ("$signed({2'b00, in_raw, 4'b0000})", f"$signed({{2'b00, {kept} ? in_raw : proof_raw, 4'b0000}})"),
+            ("in_side_live[3:0], in_raw, in_offset}", f"in_side_live[3:0], {kept} ? in_raw : proof_raw, in_offset}}")])
+        gate = aiger(work, name, [fifo, copy], "nuc_out_gate")
+        results.append(expect(name, abc(work, name, f"dsec {gold} {gate}"), wanted))
+    return all(results)
+
+
+PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True, help="folder for the copies, netlists and logs")
+    parser.add_argument("proofs", nargs="*", default=list(PROOFS))
+    args = parser.parse_args()
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    failed = [name for name in args.proofs if not PROOFS[name](work)]
+    if failed:
+        sys.exit(f"mutant proofs failed: {', '.join(failed)}")
+    print("mutant proofs: all passed")
+
+
+if __name__ == "__main__":
+    main()
