@@ -1,9 +1,229 @@
 Dugite-NUC integration notes
 ============================
 
-These notes give what the SoC must provide around the block. The behaviour at
-the ports is in *Dugite-NUC interface* and the function in *Dugite-NUC
-specification*.
+Dugite-NUC is handed to chip integration at K = 4 as a flat hard block of
+5,052.00 x 1,258.74 um for the strip between the ISP (north) and the
+frame-buffer DMA (south). These notes give what the SoC must provide around
+it and what the block's views contain. The behaviour at the ports is in
+*Dugite-NUC interface* and the function in *Dugite-NUC specification*. Figures
+name the run in ``runs/`` that gave them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views`` from the routed layout
+of the finish step. ``make views-update`` copies the LEF, both Liberty files
+and the pin list into ``views/`` once the views check has passed, and
+sign-off's ``rebuilt`` check holds the committed copies to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``nuc.gds``
+     - the merged and filled layout that sign-off reads
+   * - ``nuc.lef``
+     - abstract of 5,052.00 x 1,258.74 um with 290 signal pins and the supply
+       pins
+   * - ``nuc_slow_1p08V_125C.lib``
+     - timing model at 1.08 V, 125 C and maximum RC
+   * - ``nuc_fast_1p32V_m40C.lib``
+     - timing model at 1.32 V, -40 C and minimum RC
+   * - ``nuc.v``
+     - routed netlist without fill cells and antenna diodes
+   * - ``nuc_physical.v``
+     - routed netlist with every cell and the supply connections
+   * - ``nuc_slow_1p08V_125C.spef``, ``nuc_fast_1p32V_m40C.spef``
+     - parasitics of each corner
+   * - ``nuc_func.sdc``, ``nuc_shift.sdc``
+     - the constraints of each mode as sign-off reads them
+   * - ``nuc_pins.csv``
+     - every signal port with its direction, edge, layer and centre in um
+
+Signal pins are 0.2 x 1.0 um at the die edge, on Metal2 along the north and
+south edges and on Metal3 along the east and west edges. VDD and VSS are the
+67 TopMetal1 straps of each net, 3.2 um wide with a pair every 75.6 um, from
+the south edge to the north edge. Metal1 to Metal5 are closed over the die
+except for a 2 um band along its edge, where the shapes are kept as drawn.
+TopMetal1 is blocked between the straps, 1.64 um clear of each, so the SoC
+crosses the block on TopMetal2 alone.
+
+The parasitics are extracted once with the flow's extraction rules and the
+kit's via resistances. The slow corner's file has 12% more capacitance and the
+fast corner's 12% less, with resistance nominal in both, as sign-off builds
+its corners.
+
+Each timing model is written in a session of its own with only that corner's
+libraries and parasitics, because a fast model written with both corners
+loaded can take the slow corner's clock-to-output. The session reads the
+functional constraints with the clock tree propagated, so every arc includes
+it, and with no driving cell on the clock ports, whose delay would otherwise
+enter every arc. Figures at 0.1 ns clock slew and 20 fF, setup and hold at
+0.1 ns data slew:
+
+=====================================  ===============  ===============
+Figure                                 slow             fast
+=====================================  ===============  ===============
+clk minimum period                     7.84 ns          3.32 ns
+pclk minimum period                    4.01 ns          1.76 ns
+clk tree latency, late and early       1.84, 0.87 ns    0.83, 0.41 ns
+clock to output from clk               2.18 to 2.63 ns  0.98 to 1.13 ns
+clock to output from pclk              0.99 to 1.22 ns  0.44 to 0.52 ns
+worst setup at an input, clk           0.84 ns          0.25 ns
+worst hold at an input, clk            1.12 ns          0.54 ns
+=====================================  ===============  ===============
+
+The hold figure includes the block's own clock latency, so the SoC must hold
+inputs on ``clk`` up to 1.12 ns after the clock edge at the pin.
+
+The views check (``scripts/check_views.py``) holds the LEF, both models, the
+routed netlist, the DEF, the pin list and the floorplan to each other: ports,
+directions and bus widths, the LEF size against the die, every pin against
+the DEF and the plan, every clock-to-output arc of the fast model against the
+slow one, and a setup arc on every input that reaches a register.
+
+The views leave out:
+
+* the shift mode, and any arc on ``scan_en`` and ``test_mode``, which the
+  functional constraints hold low;
+* the exceptions with ``-through`` or ``-to`` (the crossings' bounded delays
+  and false hold paths), which the model writer drops, so the models may be
+  slightly tighter than the block;
+* power figures, and a view at the typical corner;
+* arcs on the unread inputs (``apb_paddr[1:0]``, ``apb_penable``,
+  ``apb_pwdata[31:16]``, ``s_axis_tdata[63:34]``);
+* the inside of the ten SRAM macros, which are the kit's black boxes.
+
+The area in the Liberty files is that of the placed cells including fill
+(6.126 mm2), not the die's 6.359 mm2.
+
+Pin order
+---------
+
+The pin order is kept in ``flow/nuc.pin_order``, one line for each interface
+group with its edge, layer, anchor and ports, and the floorplan script places
+the pins from it. ``views/nuc_pins.csv`` lists every port as it lies in the
+routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+   * - pixel in
+     - west, centred
+   * - pixel out
+     - north, east end
+   * - read stream
+     - south, west end
+   * - write stream
+     - south, east end
+   * - APB with ``pclk`` and ``presetn``
+     - north, west end
+   * - ``clk``, ``rst_n``
+     - south, in the SRAM-free gap nearest the middle
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - west
+   * - ``scan_out``
+     - east
+
+Clocks and port budgets
+-----------------------
+
+``clk`` is 111 MHz and ``pclk`` 50 MHz, asynchronous to each other. The block
+was signed off with these budgets, each the share of the clock period that the
+SoC takes outside the pin, for input and output alike, with 0.27 ns of setup
+and 0.05 ns of hold uncertainty:
+
+==========================================  =======  ============  ==========
+Ports                                       Mode     Clock         Budget
+==========================================  =======  ============  ==========
+``pix_in_*``, ``pix_out_*``                 func     ``clk``       3.6 ns
+``s_axis_*``, ``m_axis_*``                  func     ``clk``       4.9 ns
+``apb_*``                                   func     ``pclk``      9.0 ns
+``scan_in*``, ``scan_out*``                 func     ``clk``       4.9 ns
+``scan_in*``, ``scan_out*``                 shift    40 ns         10.0 ns
+every functional port                       shift    40 ns         10.0 ns
+==========================================  =======  ============  ==========
+
+The specification gives the first four. The scan ports in function and the
+functional ports in shift have budgets of our own, so that every path from
+and to them is timed.
+
+The project's clock-tree report (``make clock-tree-routed``, on the routed
+layout with the views' parasitics) gives, midway between early and late
+arrival:
+
+=========  =======  ============  ================  ========
+Clock      Corner   Sinks         Insertion delay   Skew
+=========  =======  ============  ================  ========
+``clk``    slow     14,883 flops  1.62 to 1.84 ns   0.22 ns
+``clk``    fast     14,883 flops  0.71 to 0.81 ns   0.09 ns
+``pclk``   slow     71 flops      0.49 to 0.50 ns   0.01 ns
+``pclk``   fast     71 flops      0.21 to 0.22 ns   0.01 ns
+=========  =======  ============  ================  ========
+
+The ten SRAM clock pins are clocked early, ahead of the register tree, so
+that the read data has more of the cycle. They lead the registers' mean
+insertion delay by 0.61 ns at the slow corner and 0.27 ns at the fast one,
+spread over 0.87 to 1.20 ns at slow.
+
+In functional use the SoC must tie ``test_mode`` and ``scan_en`` low. In scan
+shift it must hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
+``pclk`` in phase at 25 MHz. The 16 chains run from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0, 2, 5, 8, 10 and 13 have 934 flip-flops and the
+other ten 935. Chain 15 passes from the ``pclk`` flip-flops to the ``clk``
+flip-flops through a lockup latch (``scan_lockup_15_0``), which adds no clock
+to its length.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. Sign-off holds every strap
+at the supply along its whole length and measures a static drop of 0.10% on
+VDD and 0.07% on VSS at the bench workload's 144 mW (typical corner,
+signoff-2). That figure holds only if the SoC feeds the straps along their
+length. The SoC must cross the block with TopMetal2 straps of each rail at
+most 200 um apart, with vias onto every TopMetal1 strap of the same net that
+they cross. The block then takes at most 0.6% of the 3% limit, measured with
+default activity at 249 mW (run ir-1), and the SoC's grid, bumps and package
+keep 2.4%. A block fed only at its north and south edges would take 1.2%.
+
+Nothing of the block is drawn on TopMetal2, which stays free over the whole
+block for the SoC. The project's TopMetal2 spacing check passes with no shape
+on the layer.
+
+The bench's workload draws 144 mW at the typical corner, of which the ten
+SRAMs are part. Glitch power is not counted.
+
+Resets and latency
+------------------
+
+* ``rst_n`` and ``presetn`` are asynchronous active-low resets, each released
+  through a two-flop synchronizer in its own domain. Hold each low for at
+  least four ``pclk`` periods (80 ns) and eight ``clk`` periods.
+* ``rst_n`` alone clears the datapath, the configuration and status registers
+  and both FIFOs. Software must program the registers again after it. A frame
+  cut by it gets no commit beat, and a frame that starts before the DMA has
+  offered a start beat after the reset never commits.
+* ``presetn`` alone resets only the APB side and leaves the configuration as
+  it was.
+
+Pixel out and the offset write of a pixel leave exactly ``L = 4*T + 113``
+clocks after the raw pixel, where ``T`` is the line period in clocks. At the
+nominal ``T`` of 1,296 that is 5,297 clocks, 1,183 clocks inside the limit of
+``5*T + 320``. The ISP aligns its sync to this fixed count, which holds for
+every pixel and every write beat.
+
+Pixel timing
+------------
+
+* One pixel per clock while ``pix_in_lv`` is high, within ``pix_in_fv``.
+* Constant line period within a frame, with at least 16 clocks of horizontal
+  blanking.
+* At least six line periods of vertical blanking.
+* ``EXP_WIDTH`` and ``EXP_HEIGHT`` must be set to the sensor's active window.
 
 DMA contract
 ------------
@@ -31,62 +251,13 @@ FIFO empty when a pixel arrives is an underrun, and the frame then does not
 commit. Write backpressure of up to 16 beats costs nothing. A longer one drops
 write beats and the frame does not commit.
 
-Pixel timing
-------------
+Open items
+----------
 
-* One pixel per clock while ``pix_in_lv`` is high, within ``pix_in_fv``.
-* Constant line period within a frame, with at least 16 clocks of horizontal
-  blanking.
-* At least six line periods of vertical blanking.
-* ``EXP_WIDTH`` and ``EXP_HEIGHT`` must be set to the sensor's active window.
+The block is not signed off. These items stand open:
 
-Pixel out repeats the input line timing ``L = 4*T + C`` clocks later at
-K = 4, where ``T`` is the line period. The ISP aligns its sync on this fixed
-count.
-
-Clocks and resets
------------------
-
-* ``clk`` is 111 MHz and ``pclk`` is 50 MHz, asynchronous to each other.
-* ``rst_n`` and ``presetn`` are asynchronous active-low resets, each released
-  in its own domain inside the block. Hold each low for at least four ``pclk``
-  periods and eight ``clk`` periods.
-* ``rst_n`` alone resets the datapath and the configuration. Software must
-  program the registers again after it. A frame that starts before the DMA
-  has offered a start beat after the reset never commits.
-* ``presetn`` alone resets only the APB side and leaves the configuration as
-  it was.
-
-Test
-----
-
-``test_mode`` is tied low and ``scan_en`` low in functional use. In scan shift
-both clocks run at 25 MHz.
-
-Pin order
----------
-
-The pin placement is written by the floorplan script into the hand-off LEF
-and the pin order file under the layout's build folder. The sides are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - edge
-   * - pixel in
-     - west, centred
-   * - pixel out
-     - north, east end
-   * - read stream
-     - south, west end
-   * - write stream
-     - south, east end
-   * - APB
-     - north, west end
-   * - ``clk``, ``rst_n``
-     - south, in the SRAM-free gap nearest the middle
-   * - ``scan_in``, ``scan_en``, ``test_mode``
-     - west
-   * - ``scan_out``
-     - east
+* Mutants: the benches catch 24 of 30 mutants drawn over all modules against
+  a bar of 26. The six survivors and the attempts to catch them are in
+  ``signoff/pending`` and ``runs/mutants-1.rst``.
+* The kit's extra DRC rules are left out of sign-off at this size, as at a
+  release. Their run on the final layout is recorded in ``runs/``.
