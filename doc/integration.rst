@@ -257,7 +257,7 @@ Open items
 The block is not signed off. These items stand open:
 
 * Mutants: the benches catch 24 of 30 mutants drawn over all modules against
-  a bar of 26. The six survivors and the attempts to catch them are in
-  ``signoff/pending`` and ``runs/mutants-1.rst``.
+  a bar of 26. The six survivors stand in ``signoff/pending``, and run
+  mutants-1 records the attempts to catch them.
 * The kit's extra DRC rules are left out of sign-off at this size, as at a
   release. Their run on the final layout is recorded in ``runs/``.

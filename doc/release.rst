@@ -45,7 +45,7 @@ Deliverables
      - ``build/signoff/nuc/report.json``
      - ``signoff``
    * - integration notes
-     - ``doc/integration.rst``
+     - *Dugite-NUC integration notes*
      - none
 
 Done criteria
