@@ -7,7 +7,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SIGNOFF_CONFIG := signoff/nuc.toml
 
 .PHONY: all model rom lint bench synth area early early-place equivalence equivalence-final fanout-routed scan-shift-routed \
-	layout-checks clock-tree-routed signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
+	layout-checks clock-tree-routed drc-extra signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -101,6 +101,15 @@ tm2-spacing: finish
 clock-tree-routed: views
 	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_SPEF_SLOW=$(VIEWS_DIR)/nuc_$(SLOW_CORNER).spef \
 		CLOCK_TREE_SPEF_FAST=$(VIEWS_DIR)/nuc_$(FAST_CORNER).spef
+
+# EXTRA DRC RULES
+# Sign-off leaves the kit's extra rules out at this size. This runs its drc check with them, on a copy of the
+# configuration that gives every tool twenty times its usual time. Two of the six parts run for hours.
+drc-extra: finish
+	mkdir -p build/drc-extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1a patience = 20' $(SIGNOFF_CONFIG) > build/drc-extra/nuc.toml
+	grep -q '^extra_rules = true$$' build/drc-extra/nuc.toml
+	signoff run build/drc-extra/nuc.toml --only drc -j 6 --out build/drc-extra/out
 
 # CONTINUOUS INTEGRATION
 # Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, then the bench and mutants

@@ -59,8 +59,8 @@ libraries and parasitics, because a fast model written with both corners
 loaded can take the slow corner's clock-to-output. The session reads the
 functional constraints with the clock tree propagated, so every arc includes
 it, and with no driving cell on the clock ports, whose delay would otherwise
-enter every arc. Figures at 0.1 ns clock slew and 20 fF, setup and hold at
-0.1 ns data slew:
+enter every arc. Figures of the models that run signoff-3 built, at 0.1 ns
+clock slew and 20 fF, setup and hold at 0.1 ns data slew:
 
 =====================================  ===============  ===============
 Figure                                 slow             fast
@@ -152,8 +152,8 @@ functional ports in shift have budgets of our own, so that every path from
 and to them is timed.
 
 The project's clock-tree report (``make clock-tree-routed``, on the routed
-layout with the views' parasitics) gives, midway between early and late
-arrival:
+layout with the views' parasitics, run signoff-3) gives, midway between early
+and late arrival:
 
 =========  =======  ============  ================  ========
 Clock      Corner   Sinks         Insertion delay   Skew
@@ -183,7 +183,7 @@ Power
 The block's supply pins are its TopMetal1 straps. Sign-off holds every strap
 at the supply along its whole length and measures a static drop of 0.10% on
 VDD and 0.07% on VSS at the bench workload's 144 mW (typical corner,
-signoff-2). That figure holds only if the SoC feeds the straps along their
+signoff-3). That figure holds only if the SoC feeds the straps along their
 length. The SoC must cross the block with TopMetal2 straps of each rail at
 most 200 um apart, with vias onto every TopMetal1 strap of the same net that
 they cross. The block then takes at most 0.6% of the 3% limit, measured with

@@ -15,4 +15,9 @@ cts-1      clock tree           +0.984    0.00      +0.084     none      none   
 route-1    routed, GDS          +1.220    0.00      +0.075     1         0      1.656 cells, 2.392 SRAM
 signoff-1  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
 signoff-2  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
+ir-1       IR drop analysis     n/a       n/a       n/a        n/a       n/a    route-1's layout; drop traced
+mutants-1  bench, mutants       n/a       n/a       n/a        n/a       n/a    RTL; 24 of 30 all, 19 of 20 control
+signoff-3  clean checkout,      +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
+           whole sign-off
+drc-ex-1   extra DRC rules      n/a       n/a       n/a        n/a       0      four of six parts finished
 =========  ===================  ========  ========  =========  ========  =====  ====================================

@@ -32,7 +32,9 @@ TopMetal1  0.021 ohm per square         0.021 ohm per square
 
 Metal1 is ten times the kit's value, so the drop along the rails between two
 TopMetal1 straps is ten times too large. The worst nodes lie in the channels
-beside the east edges of the south SRAMs of stages 2 and 3. Read from its DEF, which carries only the
+beside the east edges of the south SRAMs of stages 2 and 3, and sign-off's
+worst node lies in the same channel (a clock buffer at 3,533, 348 um in
+signoff-3). Read from its DEF, which carries only the
 geometry, the same layout in the same tool at the same power gives 0.35%.
 The sign-off command takes the kit's resistances whatever the database says.
 
