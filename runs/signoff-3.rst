@@ -7,7 +7,7 @@ step from synthesis to GDS, ran the project's own checks and the views, and
 then ran the whole sign-off with ``--record``. It took 61 minutes, of which
 sign-off took 50. The record it wrote to ``runs/signoff.csv`` equals the
 committed one. The same build then ran ``signoff run signoff/nuc.toml
---release`` (below).
+--release`` (Release run, below).
 
 Verdict
 -------
@@ -67,6 +67,21 @@ Wire length, vias           4.43 m, 623,605
 Coverage                    99.6% of lines, 97.0% of branches
 Mutants                     24 of 30 all, 19 of 20 control
 ==========================  ==========================================
+
+Release run
+-----------
+
+``signoff run signoff/nuc.toml --release -j 6`` on the same build, with its
+own output folder, printed:
+
+::
+
+    SIGNOFF FAIL nuc (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+Under the release bars an open item fails, so the pending ``mutants`` item
+fails the run (24 of 30, bar 26). Every other check passed, ``record`` among
+them, and ``drc`` left the extra rules out, as a release of over 10,000
+cells does. The run took 54 minutes.
 
 Hold
 ----
