@@ -254,10 +254,15 @@ write beats and the frame does not commit.
 Open items
 ----------
 
-The block is not signed off. These items stand open:
+The block is not signed off. ``make signoff`` ends ``SIGNOFF OPEN`` and the
+release run ``SIGNOFF FAIL`` (run signoff-3), both on the one item below.
 
 * Mutants: the benches catch 24 of 30 mutants drawn over all modules against
-  a bar of 26. The six survivors stand in ``signoff/pending``, and run
-  mutants-1 records the attempts to catch them.
+  a bar of 26 (19 of 20 in control logic against 14). Three of the six
+  survivors are proved equal by our own proofs, which sign-off does not read,
+  and three change no output that any legal input was found to show. They
+  stand in ``signoff/pending``, and run mutants-1 records the attempts.
 * The kit's extra DRC rules are left out of sign-off at this size, as at a
-  release. Their run on the final layout is recorded in ``runs/``.
+  release. Run drc-ex-1 found no marker in the four of their six parts that
+  finished. The front-end part and the LU.c part did not finish within
+  5 hours, so they are unchecked.
