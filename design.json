@@ -70,7 +70,8 @@
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=limits"
+      "+test=limits",
+      "+test=widths"
     ]
   },
   "spec": "doc/specification.rst",

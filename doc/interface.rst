@@ -115,7 +115,8 @@ error. Configuration registers are reset by ``rst_n`` to the values given.
      - RO
      - 27:16, 11:0
      - 0
-     - measured height (27:16) and width (11:0) of the last frame
+     - measured height (27:16) of the last frame and width (11:0) of its
+       first line
    * - 0x098
      - ``LAST_FRAME``
      - RO
@@ -209,7 +210,8 @@ Pixel ports
 A pixel is taken on every rising edge of ``clk`` at which ``pix_in_fv`` and
 ``pix_in_lv`` are high. Its corrected value is on ``pix_out_data`` with
 ``pix_out_lv`` high exactly ``L = 4*T + 113`` edges later, and
-``pix_out_lv`` repeats the input line timing of the frame's real lines.
+``pix_out_lv`` repeats the input line timing of the frame's real lines
+(a frame whose lines differ in width is the exception, described below).
 ``pix_out_fv`` rises with the first pixel of a frame and falls after its last
 pixel. ``pix_out_data`` holds its last value while ``pix_out_lv`` is low.
 Flush rows leave no trace at the pixel output. A frame that is ignored for
@@ -227,12 +229,41 @@ describes. While the read side drops late beats or hunts for a start beat,
 Write stream
 ~~~~~~~~~~~~
 
-There is one beat per real pixel, in raster order. With ``m_axis_tready``
-high it leaves at the pixel's latency ``L``. ``m_axis_tvalid`` never falls
-before its beat is taken, except in ``rst_n``. Bits 63:34 of
+There is one beat per real pixel, in raster order, except in a frame whose
+lines differ in width. With ``m_axis_tready`` high it leaves at the pixel's
+latency ``L``. ``m_axis_tvalid`` never falls before its beat is taken, except
+in ``rst_n``. Bits 63:34 of
 ``m_axis_tdata`` are zero in every cycle, whether a beat is offered or not.
 The beat whose FIFO is full when it arrives is lost, and that frame's last
 beat carries no commit.
+
+Lines of different widths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame in which a line is shorter or longer than the frame's first line is
+aborted for ``GEOMETRY``, as the specification's Input timing limits section
+says. Each stage emits row ``y`` while row ``y+1`` passes, so in such a frame
+the output rows take the lengths of later input lines. For that frame we
+leave the following free:
+
+* the number of pixels in each row of the pixel output and the number of
+  write beats in each row,
+* the data of those pixels and beats, the new history included,
+* the frame's ``STAT_COUNT`` and ``STAT_SUM``, which follow from that data.
+
+``STATUS`` shows ``GEOMETRY`` and, as with every geometry error, not
+``RD_SYNC`` (see the specification's Read stream section). ``FRAME_SIZE``
+gives the frame's height and the width of its first line. The frame also
+keeps the framing rules. Its first write beat carries
+``tuser[0]``, the last beat of each row carries ``tlast``, no beat carries the
+commit bit, bits 63:34 stay zero, ``pix_out_lv`` is high only while
+``pix_out_fv`` is, and ``pix_out_fv`` is low for at least one clock before
+the next frame's first output pixel. The next frame that keeps the input limits is processed as usual.
+
+We give no values here because nobody can use them. The DMA discards a frame
+without a commit beat, so its offsets and history never reach a later frame,
+and the model defines a frame of one width only, where each pixel has a
+neighbour above and below.
 
 APB
 ~~~

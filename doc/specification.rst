@@ -393,6 +393,13 @@ that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
   drops every beat up to a ``tuser[0]`` beat, which it accepts as a frame
   start only while ``pix_in_fv`` is low; a ``tuser[0]`` beat met while
   ``pix_in_fv`` is high is dropped too. Pixels meanwhile are ``nobeat``.
+* Geometry error: the pixel at which ``u_pix_in`` finds a ``GEOMETRY``
+  error is ``nobeat``, and so is every later pixel of the frame. The read
+  side drops beats up to a ``tuser[0]`` beat as after a sync fault, but sets
+  no ``RD_SYNC`` and checks no beat on the way. The DMA's beats follow
+  ``EXP_WIDTH`` and ``EXP_HEIGHT``, so with a line of another width the
+  ``tlast`` of the beat at that pixel cannot match, and the error belongs to
+  the sensor's timing, not to the DMA.
 * Missed frame: when a ``tuser[0]`` beat reaches the head while ``pix_in_fv``
   is low, the count of owed beats is cleared and the beat is taken as the
   start of the next frame.

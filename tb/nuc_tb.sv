@@ -152,13 +152,27 @@ module nuc_tb;
     nuc_tb_frame expect_pix_queue[$];
     nuc_tb_frame expect_write_queue[$];
     nuc_tb_frame launched[$];
+    bit framing_only[int];              // frame numbers held to the framing rules only
 
     // PIXEL SOURCE
     bit lv_noise = 0;
     longint last_fv_fall = 0;
 
+    // Rows sent at a width other than their frame's, by frame number and row
+    int row_width[longint];
+
+    function automatic void set_row_width(nuc_tb_frame frame, int row, int width);
+        row_width[longint'(frame.number) * 8192 + row] = width;
+    endfunction
+
+    function automatic int sent_width(nuc_tb_frame frame, int row);
+        longint key = longint'(frame.number) * 8192 + row;
+        return row_width.exists(key) ? row_width[key] : frame.width;
+    endfunction
+
     function automatic longint frame_end(nuc_tb_frame frame);
-        return frame.first_sample + longint'(frame.rows_sent - 1) * frame.send_period + frame.width - 1 + frame.fv_tail;
+        return frame.first_sample + longint'(frame.rows_sent - 1) * frame.send_period +
+               sent_width(frame, frame.rows_sent - 1) - 1 + frame.fv_tail;
     endfunction
 
     function automatic void drive_pixels();
@@ -180,9 +194,10 @@ module nuc_tb;
                     longint offset_in_frame = sample - frame.first_sample;
                     int row = int'(offset_in_frame / frame.send_period);
                     int column = int'(offset_in_frame % frame.send_period);
-                    if (row < frame.rows_sent && column < frame.width) begin
+                    if (row < frame.rows_sent && column < sent_width(frame, row)) begin
                         lv = 1'b1;
-                        data = frame.raw[row * frame.width + column];
+                        if (column < frame.width)
+                            data = frame.raw[row * frame.width + column];
                     end
                 end
             end
@@ -358,7 +373,8 @@ module nuc_tb;
                 write_open = 1;
                 write_record.start = when;
                 write_record.ignored = when < ignore_until;
-                if (!write_record.ignored && expect_write_queue.size() > 0)
+                if (!write_record.ignored && expect_write_queue.size() > 0 &&
+                    !framing_only.exists(expect_write_queue[0].number))
                     write_record.expected = expect_write_queue[0].pixels();
             end
             if (!write_open) begin
@@ -598,6 +614,10 @@ module nuc_tb;
             return;
         end
         frame = expect_pix_queue.pop_front();
+        if (framing_only.exists(frame.number)) begin
+            check_framing_pixels(record, frame);
+            return;
+        end
         expected = choose(frame, record, 0);
 
         if (count > frame.pixels() || (count < frame.pixels() && !frame.cut))
@@ -643,6 +663,10 @@ module nuc_tb;
             return;
         end
         frame = expect_write_queue.pop_front();
+        if (framing_only.exists(frame.number)) begin
+            check_framing_beats(record, frame);
+            return;
+        end
         expected = choose(frame, record, 1);
 
         if (count > frame.pixels() || (count < frame.pixels() && !frame.cut && !frame.drops_allowed))
@@ -694,6 +718,59 @@ module nuc_tb;
                 fail($sformatf("write stream: frame %0d was to overflow but lost no beat", frame.number));
         end
         beats_checked += count;
+        frame.write_done = 1;
+    endfunction
+
+    // FRAMES HELD TO THE FRAMING RULES
+    // In a frame whose lines differ in width the row lengths and the data at
+    // both outputs are free. Only the framing is checked, and the next frame
+    // must start a record of its own.
+    function automatic void check_framing_pixels(nuc_tb_capture record, nuc_tb_frame frame);
+        int count = record.pixel.size();
+        int rows = 0;
+        for (int i = 0; i < count; i++)
+            if (i == 0 || record.pixel_cycle[i] != record.pixel_cycle[i - 1] + 1)
+                rows++;
+        note($sformatf("pixel out: frame %0d (%s) gave %0d pixels in %0d runs of line valid, not compared",
+                       frame.number, frame.label, count, rows));
+        if (count == 0)
+            fail($sformatf("pixel out: frame %0d (%s) left no pixel", frame.number, frame.label));
+        else if (expect_pix_queue.size() > 0 && record.pixel_cycle[count - 1] >= output_cycle(expect_pix_queue[0], 0, 0))
+            fail($sformatf("pixel out: frame valid of frame %0d (%s) stays high into frame %0d (%s)",
+                           frame.number, frame.label, expect_pix_queue[0].number, expect_pix_queue[0].label));
+        frame.pix_done = 1;
+        if (!frame.cut) begin
+            frames_out++;
+            frame.frame_count = frames_out;
+        end
+    endfunction
+
+    function automatic void check_framing_beats(nuc_tb_capture record, nuc_tb_frame frame);
+        int count = record.beat.size();
+        int rows = 0;
+        int faults = 0;
+        foreach (record.beat[i]) begin
+            string fault = "";
+            if (record.beat_user[i][0] !== (i == 0))
+                fault = i == 0 ? "no tuser[0] on the first beat" : "tuser[0] after the first beat";
+            else if (record.beat_user[i][1] !== 1'b0)
+                fault = "commit bit set";
+            if (fault != "") begin
+                faults++;
+                if (faults <= 5)
+                    fail($sformatf("write stream: frame %0d (%s) beat %0d at cycle %0d is %h tlast %0d tuser %b, %s",
+                                   frame.number, frame.label, i, record.beat_cycle[i], record.beat[i],
+                                   record.beat_last[i], record.beat_user[i], fault));
+            end
+            rows += record.beat_last[i];
+        end
+        note($sformatf("write stream: frame %0d (%s) gave %0d beats in %0d rows, not compared",
+                       frame.number, frame.label, count, rows));
+        if (count == 0 || record.beat_last[count - 1] !== 1'b1)
+            fail($sformatf("write stream: frame %0d (%s) does not end with tlast", frame.number, frame.label));
+        if (rows != frame.height)
+            fail($sformatf("write stream: frame %0d (%s) has %0d rows closed by tlast, expected %0d",
+                           frame.number, frame.label, rows, frame.height));
         frame.write_done = 1;
     endfunction
 
@@ -866,6 +943,11 @@ module nuc_tb;
                   32'(frame.line_period), {4'b0, 12'(frame.height), 4'b0, 12'(frame.width)}, 32'(expected.status)};
         care = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
                  {27'h7FF_FFFF, expected.status_care}};
+        // Statistics follow the free data
+        if (framing_only.exists(frame.number)) begin
+            care[0] = '0;
+            care[1] = '0;
+        end
         for (int i = 0; i < 7; i++) begin
             reg_read(address[i], data);
             if (address[i] == REG_FRAME_COUNT && !frame_count_known) begin
@@ -1155,6 +1237,7 @@ module nuc_tb;
             "config":       run_config();
             "random":       run_random();
             "limits":       run_limits();
+            "widths":       run_widths();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         end_run();

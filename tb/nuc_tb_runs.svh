@@ -998,3 +998,93 @@
         clean_frame(rows, 6, "after a weight written at the frame start", frame);
         wait_frame_done(frame);
     endtask
+
+    // LINES OF OTHER WIDTHS
+    // Frames whose lines all differ from EXP_WIDTH, and frames in which one
+    // line differs from the first, each followed by a clean frame. The run
+    // uses a line period of 1300, so that a line two pixels wider than
+    // EXP_WIDTH still has 16 clocks of horizontal blanking.
+    localparam int WIDTHS_PERIOD = WIDTH + 20;
+
+    // Lines of one width, with the last scene column repeated beyond WIDTH
+    function automatic nuc_tb_frame frame_of_width(int width, int rows, string label);
+        nuc_tb_frame source = new_frame(rows, 6, label, WIDTHS_PERIOD);
+        nuc_tb_frame frame = new(width, rows);
+        frame.number = source.number;
+        frame.label = source.label;
+        frame.send_period = source.send_period;
+        frame.line_period = source.line_period;
+        frame.first_sample = source.first_sample;
+        frame.settings = source.settings;
+        for (int i = 0; i < frame.pixels(); i++) begin
+            int x = i % width;
+            frame.raw[i] = source.raw[(i / width) * WIDTH + (x < WIDTH ? x : WIDTH - 1)];
+        end
+        return frame;
+    endfunction
+
+    task automatic widths_clean_frame(int rows, string label, output nuc_tb_frame frame);
+        nuc_tb_read_plan plan;
+        frame = new_frame(rows, 6, label, WIDTHS_PERIOD);
+        prepare(frame, plan);
+        launch(frame, plan);
+    endtask
+
+    task automatic run_widths();
+        nuc_tb_settings settings = working_settings();
+        nuc_tb_frame frame;
+        nuc_tb_read_plan plan;
+        int rows = 6;
+        watchdog_ns = 3_000_000;
+        start_run(rows, settings, 300);
+
+        // After rst_n the block waits 1296 clocks for a second line, so the
+        // first frame at the longer period ends after one line
+        widths_clean_frame(rows, "first", frame);
+        widths_clean_frame(rows, "clean at a period of 1300", frame);
+
+        // The DMA reads its buffer as configured, EXP_WIDTH beats a line with
+        // tlast on every 1280th beat, whatever the sensor sends. The width
+        // error is found at the last pixel of the short line, where that
+        // beat's tlast cannot match either. A geometry error sends the read
+        // side hunting for a start beat without RD_SYNC, and every pixel from
+        // there is nobeat. The frame is aborted within line 0, so no stage
+        // moves an offset.
+        frame = frame_of_width(WIDTH - 2, rows, "every line two pixels short");
+        prepare(frame, plan);
+        frame.set_nobeat(WIDTH - 3, frame.pixels() - 1);
+        frame.abort_pixel = WIDTH - 3;
+        frame.status = GEOMETRY;
+        launch(frame, plan);
+        widths_clean_frame(rows, "after lines two pixels short", frame);
+
+        // The width error is found at pixel (1279,0), which still continues
+        frame = frame_of_width(WIDTH + 2, rows, "every line two pixels long");
+        prepare(frame, plan);
+        frame.set_nobeat(WIDTH - 1, frame.pixels() - 1);
+        frame.abort_pixel = WIDTH - 1;
+        frame.status = GEOMETRY;
+        launch(frame, plan);
+        widths_clean_frame(rows, "after lines two pixels long", frame);
+
+        // Lines of different widths: only the framing, STATUS and FRAME_SIZE
+        // are defined
+        frame = new_frame(rows, 6, "line 1 six pixels short", WIDTHS_PERIOD);
+        prepare(frame, plan);
+        set_row_width(frame, 1, WIDTH - 6);
+        framing_only[frame.number] = 1;
+        frame.abort_pixel = 2 * WIDTH - 7;
+        frame.status = GEOMETRY;
+        launch(frame, plan);
+        widths_clean_frame(rows, "after a short line 1", frame);
+
+        frame = new_frame(rows, 6, "line 3 two pixels long", WIDTHS_PERIOD);
+        prepare(frame, plan);
+        set_row_width(frame, 3, WIDTH + 2);
+        framing_only[frame.number] = 1;
+        frame.abort_pixel = 4 * WIDTH - 1;
+        frame.status = GEOMETRY;
+        launch(frame, plan);
+        widths_clean_frame(rows, "after a long line 3", frame);
+        wait_frame_done(frame);
+    endtask
