@@ -70,8 +70,7 @@
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=limits",
-      "+test=widths"
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

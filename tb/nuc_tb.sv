@@ -1237,7 +1237,6 @@ module nuc_tb;
             "config":       run_config();
             "random":       run_random();
             "limits":       run_limits();
-            "widths":       run_widths();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         end_run();

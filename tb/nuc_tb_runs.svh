@@ -929,7 +929,8 @@
     // LIMITS
     // A frame of one line at an EXP_HEIGHT of one, a read lag that crosses one
     // frame boundary, a weight written at a frame start at six lines of
-    // blanking, and motion and history changes in row 0.
+    // blanking, motion and history changes in row 0, and then lines of other
+    // widths.
     task automatic run_limits();
         nuc_tb_settings settings = working_settings();
         nuc_tb_frame frame;
@@ -937,7 +938,7 @@
         nuc_tb_read_plan plan;
         int rows = 6;
         int beat;
-        watchdog_ns = 3_500_000;
+        watchdog_ns = 5_500_000;
         settings.hist_min = 3;
         settings.motion_thr = 40;
         start_run(rows, settings, 400);
@@ -996,14 +997,15 @@
         settings.weight[0] = 30;
         reg_write(REG_WEIGHT, 32'd30);
         clean_frame(rows, 6, "after a weight written at the frame start", frame);
+        send_widths(rows, frame);
         wait_frame_done(frame);
     endtask
 
     // LINES OF OTHER WIDTHS
     // Frames whose lines all differ from EXP_WIDTH, and frames in which one
-    // line differs from the first, each followed by a clean frame. The run
-    // uses a line period of 1300, so that a line two pixels wider than
-    // EXP_WIDTH still has 16 clocks of horizontal blanking.
+    // line differs from the first, each followed by a clean frame. They use a
+    // line period of 1300, so that a line two pixels wider than EXP_WIDTH
+    // still has 16 clocks of horizontal blanking.
     localparam int WIDTHS_PERIOD = WIDTH + 20;
 
     // Lines of one width, with the last scene column repeated beyond WIDTH
@@ -1030,17 +1032,12 @@
         launch(frame, plan);
     endtask
 
-    task automatic run_widths();
-        nuc_tb_settings settings = working_settings();
-        nuc_tb_frame frame;
+    task automatic send_widths(int rows, output nuc_tb_frame frame);
         nuc_tb_read_plan plan;
-        int rows = 6;
-        watchdog_ns = 3_000_000;
-        start_run(rows, settings, 300);
 
-        // After rst_n the block waits 1296 clocks for a second line, so the
+        // The block expects the second line 1296 clocks after the first, so the
         // first frame at the longer period ends after one line
-        widths_clean_frame(rows, "first", frame);
+        widths_clean_frame(rows, "first at a period of 1300", frame);
         widths_clean_frame(rows, "clean at a period of 1300", frame);
 
         // The DMA reads its buffer as configured, EXP_WIDTH beats a line with
@@ -1086,5 +1083,4 @@
         frame.status = GEOMETRY;
         launch(frame, plan);
         widths_clean_frame(rows, "after a long line 3", frame);
-        wait_frame_done(frame);
     endtask
