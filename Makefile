@@ -117,7 +117,7 @@ drc-extra: finish
 # and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
 # routing (eight threads), and the routed design's checks run side by side at the end. Each
 # sub-make runs its own list in order, so no step waits on a sibling's output.
-CI_RTL := model rom lint mutant-proofs bench
+CI_RTL := model rom lint mutant-proofs-quick bench
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout

@@ -176,20 +176,30 @@ def last_stage(work):
     return all(results)
 
 
-PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage}
+# READ SIDE WIDTH (mutant 2)
+def read_width(work, slow):
+    from proof_read_width import read_width as prove
+    return prove(work / "read_width", slow)
+
+
+PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage, "read_width": read_width}
+SLOW_PARTS = {"read_width"}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder for the copies, netlists and logs")
+    parser.add_argument("--quick", action="store_true", help="leave out the parts that take minutes")
     parser.add_argument("proofs", nargs="*", default=list(PROOFS))
     args = parser.parse_args()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    failed = [name for name in args.proofs if not PROOFS[name](work)]
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    failed = [name for name in args.proofs
+              if not (PROOFS[name](work, not args.quick) if name in SLOW_PARTS else PROOFS[name](work))]
     if failed:
         sys.exit(f"mutant proofs failed: {', '.join(failed)}")
-    print("mutant proofs: all passed")
+    print("mutant proofs: all passed" + (", the slow parts left out" if args.quick else ""))
 
 
 if __name__ == "__main__":
