@@ -147,7 +147,6 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory stage-weight-proofs
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

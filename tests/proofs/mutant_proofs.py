@@ -182,8 +182,18 @@ def read_width(work, slow):
     return prove(work / "read_width", slow)
 
 
-PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage, "read_width": read_width}
-SLOW_PARTS = {"read_width"}
+# STAGE 1'S LOW WEIGHTS (mutant 16)
+def stage_weights(work, slow):
+    if not slow:
+        print(f"{'stage_weights':34s} skipped    (14 parts, about 3 minutes, runs in make signoff)", flush=True)
+        return True
+    from proof_stage_weights import stage_weights as prove
+    return prove(work / "stage_weights")
+
+
+PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage, "read_width": read_width,
+          "stage_weights": stage_weights}
+SLOW_PARTS = {"read_width", "stage_weights"}
 
 
 def main():

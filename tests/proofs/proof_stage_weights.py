@@ -102,11 +102,13 @@ def stage_weights(work: Path, only=()) -> bool:
                          ("out_frozen  <= in_frozen | aborted_next;", "out_frozen  <= in_frozen | proof_frozen;")])
 
     low = edit(RTL / "nuc_stage.sv", work / "nuc_stage_low.sv", replace=[
-        ("module nuc_stage (", "module nuc_stage_low #(\n    parameter bit FOLLOW = 1'b0\n) ("),
+        ("module nuc_stage (", "module nuc_stage_low #(\n    parameter bit FOLLOW = 1'b0,\n    parameter bit FLOW   = 1'b0\n) ("),
         ("    output logic [148:0] out_cfg_stage\n);",
          "    output logic [148:0] out_cfg_stage,\n    input  logic [59:0]  proof_mutant_in,\n"
-         "    output logic [59:0]  proof_mutant_low,\n    output logic         proof_differ\n);"),
-        ("\nendmodule", '\n`include "stage_weights_low.svh"\n\nendmodule')])
+         "    output logic [59:0]  proof_mutant_low,\n    output logic         proof_differ,\n"
+         "    input  logic         proof_in_past_first,\n    input  logic         proof_in_flushed,\n"
+         "    input  logic         proof_out_flushed\n);"),
+        ("\nendmodule", '\n`include "stage_weights_low.svh"\n`include "stage_weights_flow.svh"\n\nendmodule')])
 
     # Divergence and the edge flag are cut to free inputs: both copies read the same registers.
     step = edit(RTL / "nuc_stage.sv", work / "nuc_stage_step.sv", replace=[
@@ -121,33 +123,38 @@ def stage_weights(work: Path, only=()) -> bool:
         ("\nendmodule", '\n`include "stage_weights_step.svh"\n\nendmodule')])
 
     # PARTS
-    # Each part runs beside a control that the same proof must reject.
+    # Each part runs beside a control that the same proof must reject. The stream parts close
+    # by k-induction on the invariants that they assert, and run on yices because z3 is many
+    # times slower on them and none of their checks depends on a sum.
     gap_files = [CHECKS, HERE / "stage_weights_gap.svh", pix]
-    link_files = stage_files + [RTL / "nuc_fifo.sv", RTL / "nuc_front.sv", RTL / "nuc_stage.sv", read, CHECKS]
-    stage_files_low = stage_files + [low, HERE / "stage_weights_low.svh", CHECKS]
+    low_files = [low, HERE / "stage_weights_low.svh", HERE / "stage_weights_flow.svh"]
+    link_files = stage_files + [RTL / "nuc_fifo.sv", RTL / "nuc_front.sv", read] + low_files + [CHECKS]
+    stage_files_low = stage_files + low_files + [CHECKS]
     step_files = stage_files + [step, HERE / "stage_weights_step.svh"]
     parts = [
         ("weights_gap", gap_files, "nuc_pix_in_gap", {}, "prove", "smtbmc z3", 4, 900, "equal"),
         ("weights_gap_control", gap_files, "nuc_pix_in_gap", {"FIRST_ROWS": 1, "INVARIANTS": 0},
          "bmc", "abc bmc3", 40, 600, "different"),
-        ("weights_link", link_files, "stage_weights_link", {}, "prove", "abc pdr", None, 900, "equal"),
-        ("weights_link_control", link_files, "stage_weights_link", {"INPUT_GAP": 40},
-         "bmc", "abc bmc3", 90, 900, "different"),
+        ("weights_link", link_files, "stage_weights_link", {"FLOW": 1}, "prove", "smtbmc yices", 56, 600, "equal"),
+        ("weights_link_control", link_files, "stage_weights_link", {"FLOW": 1, "INPUT_GAP": 40},
+         "prove", "smtbmc yices", 56, 600, "different"),
         ("weights_stage1", stage_files_low, "stage_weights_one", {"FOLLOW": 1, "IN_START": 51, "IN_CHANGE": 29},
          "prove", "abc pdr", None, 1800, "equal"),
         ("weights_stage1_control", stage_files_low, "stage_weights_one", {"FOLLOW": 1, "IN_START": 51, "IN_CHANGE": 10},
          "bmc", "abc bmc3", 60, 900, "different"),
         ("weights_stage1_stream", stage_files_low, "stage_weights_one",
-         {"FOLLOW": 1, "IN_START": 51, "IN_CHANGE": 29, "CHECK_READS": 0}, "prove", "abc pdr", None, 900, "equal"),
+         {"FOLLOW": 1, "IN_START": 51, "IN_CHANGE": 29, "CHECK_READS": 0, "FLOW": 1},
+         "prove", "smtbmc yices", 32, 600, "equal"),
         ("weights_stage1_stream_control", stage_files_low, "stage_weights_one",
-         {"FOLLOW": 1, "IN_START": 20, "IN_CHANGE": 10, "CHECK_READS": 0}, "bmc", "abc bmc3", 60, 900, "different"),
+         {"FOLLOW": 1, "IN_START": 20, "IN_CHANGE": 10, "CHECK_READS": 0, "FLOW": 1},
+         "prove", "smtbmc yices", 32, 600, "different"),
         ("weights_later", stage_files_low, "stage_weights_one", {}, "prove", "abc pdr", None, 1800, "equal"),
         ("weights_later_control", stage_files_low, "stage_weights_one", {"IN_START": 5},
          "bmc", "abc bmc3", 60, 900, "different"),
-        ("weights_later_stream", stage_files_low, "stage_weights_one", {"CHECK_READS": 0},
-         "prove", "abc pdr", None, 900, "equal"),
-        ("weights_later_stream_control", stage_files_low, "stage_weights_one", {"IN_START": 10, "CHECK_READS": 0},
-         "bmc", "abc bmc3", 60, 900, "different"),
+        ("weights_later_stream", stage_files_low, "stage_weights_one", {"CHECK_READS": 0, "FLOW": 1},
+         "prove", "smtbmc yices", 32, 600, "equal"),
+        ("weights_later_stream_control", stage_files_low, "stage_weights_one", {"IN_START": 10, "CHECK_READS": 0, "FLOW": 1},
+         "prove", "smtbmc yices", 32, 600, "different"),
         ("weights_step", step_files, "nuc_stage_step", {}, "prove", "abc pdr", None, 600, "equal"),
         ("weights_step_control", step_files, "nuc_stage_step", {"SKIP_ROW_START": 1},
          "bmc", "abc bmc3", 30, 600, "different"),

@@ -24,6 +24,8 @@ module stage_weights_stream #(
     output logic [7:0]  quiet,
     output logic [63:0] recent,     // live pixels of the last 64 clocks, the latest in bit 0
     output logic        flushed,    // no frame is open: after reset, or a flush row since the frame start
+    output logic        stale,      // the weights changed since the last frame start
+    output logic        frame_bad,  // the next unit loaded differing weights for this frame
     output logic        settled,    // no weight change or differing load is pending
     output logic        ok
 );
@@ -32,12 +34,10 @@ module stage_weights_stream #(
     logic        later;
     logic [59:0] weights_before;
     logic        changed;
-    logic        stale;          // the weights changed since the last frame start
     logic [1:0]  start_delay;
     logic        load;           // the next unit loads its low weights
     logic        differ;
     logic        seen_live;
-    logic        frame_bad;      // the next unit loaded differing weights for this frame
 
     assign start   = valid & sof;
     assign later   = valid & (FIRST_ROWS | (sol ? ~sof : past_first));
@@ -90,7 +90,8 @@ endmodule
 // The pixel input's stream is free within the limits that the gap proof shows, and the
 // stream leaving stage 0 must keep the limits with stage 0's low weights.
 module stage_weights_link #(
-    parameter int INPUT_GAP = 51
+    parameter int INPUT_GAP = 51,
+    parameter bit FLOW      = 1'b0      // assert the invariants that make the proof inductive
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -103,6 +104,10 @@ module stage_weights_link #(
     input  logic         read_frozen,
     input  logic [148:0] cfg_stage
 );
+
+    localparam int FRONT   = 9;         // read side and front end
+    localparam int LATENCY = FRONT + 25;
+    localparam int HISTORY = 96;
 
     logic proof_started = 1'b0;
 
@@ -196,50 +201,71 @@ module stage_weights_link #(
     );
 
     // STAGE 0
+    // The copy carries the row state invariants, which compare against the input monitor's
+    // state as it was when the pixel now leaving the front end entered.
     logic         stage_valid;
     logic         stage_sof;
     logic         stage_sol;
     logic         stage_flush;
     logic         stage_frozen;
     logic [148:0] stage_cfg;
+    logic [FRONT:1] past_first_late;
+    logic [FRONT:1] flushed_late;
+    logic         out_flushed;
 
-    nuc_stage u_stage (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .in_valid       (front_valid),
-        .in_sof         (front_sof),
-        .in_sol         (front_sol),
-        .in_eol         (front_eol),
-        .in_flush       (front_flush),
-        .in_lastrow     (front_lastrow),
-        .in_frozen      (front_frozen),
-        .in_raw         (front_raw),
-        .in_offset      (front_offset),
-        .in_side        (front_side),
-        .in_cfg_stage   (front_cfg),
-        .stat_in_count  (32'd0),
-        .stat_in_sum    (32'd0),
-        .stat_in_valid  (1'b0),
-        .stat_out_count (),
-        .stat_out_sum   (),
-        .stat_out_valid (),
-        .out_valid      (stage_valid),
-        .out_sof        (stage_sof),
-        .out_sol        (stage_sol),
-        .out_eol        (),
-        .out_flush      (stage_flush),
-        .out_lastrow    (),
-        .out_frozen     (stage_frozen),
-        .out_raw        (),
-        .out_offset     (),
-        .out_side       (),
-        .out_side_live  (),
-        .out_cfg_stage  (stage_cfg)
+    nuc_stage_low #(
+        .FOLLOW (1'b0),
+        .FLOW   (FLOW)
+    ) u_stage (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .in_valid            (front_valid),
+        .in_sof              (front_sof),
+        .in_sol              (front_sol),
+        .in_eol              (front_eol),
+        .in_flush            (front_flush),
+        .in_lastrow          (front_lastrow),
+        .in_frozen           (front_frozen),
+        .in_raw              (front_raw),
+        .in_offset           (front_offset),
+        .in_side             (front_side),
+        .in_cfg_stage        (front_cfg),
+        .stat_in_count       (32'd0),
+        .stat_in_sum         (32'd0),
+        .stat_in_valid       (1'b0),
+        .stat_out_count      (),
+        .stat_out_sum        (),
+        .stat_out_valid      (),
+        .out_valid           (stage_valid),
+        .out_sof             (stage_sof),
+        .out_sol             (stage_sol),
+        .out_eol             (),
+        .out_flush           (stage_flush),
+        .out_lastrow         (),
+        .out_frozen          (stage_frozen),
+        .out_raw             (),
+        .out_offset          (),
+        .out_side            (),
+        .out_side_live       (),
+        .out_cfg_stage       (stage_cfg),
+        .proof_mutant_in     (60'd0),
+        .proof_mutant_low    (),
+        .proof_differ        (),
+        .proof_in_past_first (past_first_late[FRONT]),
+        .proof_in_flushed    (flushed_late[FRONT]),
+        .proof_out_flushed   (out_flushed)
     );
 
     // LIMITS
-    logic in_ok;
-    logic out_ok;
+    logic        in_ok;
+    logic        in_past_first;
+    logic        in_live;
+    logic [63:0] in_recent;
+    logic        in_flushed;
+    logic        out_ok;
+    logic [63:0] out_recent;
+    logic        out_stale;
+    logic        out_frame_bad;
 
     stage_weights_stream #(
         .GAP_START  (INPUT_GAP),
@@ -254,11 +280,13 @@ module stage_weights_link #(
         .frozen         (in_frozen),
         .weights        (60'd0),
         .weights_mutant (60'd0),
-        .past_first     (),
-        .live           (),
+        .past_first     (in_past_first),
+        .live           (in_live),
         .quiet          (),
-        .recent         (),
-        .flushed        (),
+        .recent         (in_recent),
+        .flushed        (in_flushed),
+        .stale          (),
+        .frame_bad      (),
         .settled        (),
         .ok             (in_ok)
     );
@@ -276,11 +304,35 @@ module stage_weights_link #(
         .past_first     (),
         .live           (),
         .quiet          (),
-        .recent         (),
-        .flushed        (),
+        .recent         (out_recent),
+        .flushed        (out_flushed),
+        .stale          (out_stale),
+        .frame_bad      (out_frame_bad),
         .settled        (),
         .ok             (out_ok)
     );
+
+    // INPUT HISTORY
+    // top marks the start of a frame's second row, which becomes the frame start at stage 0.
+    logic               in_top;
+    logic [HISTORY-1:0] live_history;
+    logic [HISTORY-1:0] top_history;
+
+    assign in_top = in_valid & in_sol & ~in_sof & ~in_past_first & ~in_flushed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live_history    <= '0;
+            top_history     <= '0;
+            past_first_late <= '0;
+            flushed_late    <= '1;
+        end else begin
+            live_history    <= {live_history[HISTORY-2:0], in_live};
+            top_history     <= {top_history[HISTORY-2:0], in_top};
+            past_first_late <= {past_first_late[FRONT-1:1], in_past_first};
+            flushed_late    <= {flushed_late[FRONT-1:1], in_flushed};
+        end
+    end
 
     always_comb begin
         if (!proof_started) begin
@@ -289,6 +341,25 @@ module stage_weights_link #(
         if (rst_n) begin
             assume (in_ok);
             assert (out_ok);
+            if (FLOW) begin
+                // history and first rows
+                assert (live_history[63:0] == in_recent);
+                assert (in_past_first || in_recent[INPUT_GAP-2:0] == '0);
+                assert (!out_frame_bad);
+
+                // live pixels leave LATENCY clocks after they entered
+                for (int age = 0; age < HISTORY - LATENCY; age++) begin
+                    assert (!out_recent[age] || live_history[age+LATENCY]);
+                end
+
+                // Stage 0 loads new weights 12 clocks after a frame start, and they stay stale
+                // until the frame's second row leaves. Until then every live pixel that entered
+                // follows the start of that row.
+                for (int age = 0; age < LATENCY; age++) begin
+                    assert (!(out_stale & live_history[age]) || (top_history[LATENCY-1:0] >> age) != '0);
+                end
+                assert (!out_stale || top_history[LATENCY-1:0] != '0 || (!in_past_first & !in_flushed));
+            end
         end
     end
 
@@ -303,7 +374,8 @@ module stage_weights_one #(
     parameter bit FOLLOW      = 1'b0,
     parameter int IN_START    = 30,
     parameter int IN_CHANGE   = 29,
-    parameter bit CHECK_READS = 1'b1
+    parameter bit CHECK_READS = 1'b1,
+    parameter bit FLOW        = 1'b0    // assert the invariants that make the stream proof inductive
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -332,46 +404,58 @@ module stage_weights_one #(
     logic [59:0]  out_mutant;
     logic [59:0]  mutant_entering;
     logic         differ;
+    logic         in_past_first;
+    logic         in_flushed;
+    logic [63:0]  in_recent;
+    logic         in_stale;
+    logic         in_frame_bad;
+    logic         out_flushed;
+    logic [63:0]  out_recent;
+    logic         out_frame_bad;
 
     assign mutant_entering = FOLLOW ? in_cfg_stage[59:0] : in_mutant;
 
     nuc_stage_low #(
-        .FOLLOW (FOLLOW)
+        .FOLLOW (FOLLOW),
+        .FLOW   (FLOW)
     ) u_stage (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .in_valid         (in_valid),
-        .in_sof           (in_sof),
-        .in_sol           (in_sol),
-        .in_eol           (in_eol),
-        .in_flush         (in_flush),
-        .in_lastrow       (1'b0),
-        .in_frozen        (in_frozen),
-        .in_raw           (14'd0),
-        .in_offset        (16'd0),
-        .in_side          (9'd0),
-        .in_cfg_stage     (in_cfg_stage),
-        .stat_in_count    (32'd0),
-        .stat_in_sum      (32'd0),
-        .stat_in_valid    (1'b0),
-        .stat_out_count   (),
-        .stat_out_sum     (),
-        .stat_out_valid   (),
-        .out_valid        (out_valid),
-        .out_sof          (out_sof),
-        .out_sol          (out_sol),
-        .out_eol          (),
-        .out_flush        (out_flush),
-        .out_lastrow      (),
-        .out_frozen       (out_frozen),
-        .out_raw          (),
-        .out_offset       (),
-        .out_side         (),
-        .out_side_live    (),
-        .out_cfg_stage    (out_cfg_stage),
-        .proof_mutant_in  (mutant_entering),
-        .proof_mutant_low (out_mutant),
-        .proof_differ     (differ)
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .in_valid            (in_valid),
+        .in_sof              (in_sof),
+        .in_sol              (in_sol),
+        .in_eol              (in_eol),
+        .in_flush            (in_flush),
+        .in_lastrow          (1'b0),
+        .in_frozen           (in_frozen),
+        .in_raw              (14'd0),
+        .in_offset           (16'd0),
+        .in_side             (9'd0),
+        .in_cfg_stage        (in_cfg_stage),
+        .stat_in_count       (32'd0),
+        .stat_in_sum         (32'd0),
+        .stat_in_valid       (1'b0),
+        .stat_out_count      (),
+        .stat_out_sum        (),
+        .stat_out_valid      (),
+        .out_valid           (out_valid),
+        .out_sof             (out_sof),
+        .out_sol             (out_sol),
+        .out_eol             (),
+        .out_flush           (out_flush),
+        .out_lastrow         (),
+        .out_frozen          (out_frozen),
+        .out_raw             (),
+        .out_offset          (),
+        .out_side            (),
+        .out_side_live       (),
+        .out_cfg_stage       (out_cfg_stage),
+        .proof_mutant_in     (mutant_entering),
+        .proof_mutant_low    (out_mutant),
+        .proof_differ        (differ),
+        .proof_in_past_first (in_past_first),
+        .proof_in_flushed    (in_flushed),
+        .proof_out_flushed   (out_flushed)
     );
 
     // LIMITS
@@ -392,11 +476,13 @@ module stage_weights_one #(
         .frozen         (in_frozen),
         .weights        (in_cfg_stage[59:0]),
         .weights_mutant (mutant_entering),
-        .past_first     (),
+        .past_first     (in_past_first),
         .live           (),
         .quiet          (),
-        .recent         (),
-        .flushed        (),
+        .recent         (in_recent),
+        .flushed        (in_flushed),
+        .stale          (in_stale),
+        .frame_bad      (in_frame_bad),
         .settled        (),
         .ok             (in_ok)
     );
@@ -417,11 +503,36 @@ module stage_weights_one #(
         .past_first     (),
         .live           (),
         .quiet          (),
-        .recent         (),
-        .flushed        (),
+        .recent         (out_recent),
+        .flushed        (out_flushed),
+        .stale          (),
+        .frame_bad      (out_frame_bad),
         .settled        (),
         .ok             (out_ok)
     );
+
+    // INPUT HISTORY
+    // top marks the start of a frame's second row, which becomes the frame start at the output.
+    // A frame is blocked once its low weights may differ, and then carries no live pixel.
+    logic        in_top;
+    logic [24:0] top_history;
+    logic [2:0]  start_history;
+    logic        blocked;
+    logic        weights_differ;
+
+    assign in_top         = in_valid & in_sol & ~in_sof & ~in_past_first & ~in_flushed;
+    assign blocked        = FOLLOW ? in_stale : in_frame_bad;
+    assign weights_differ = out_mutant != out_cfg_stage[59:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            top_history   <= '0;
+            start_history <= '0;
+        end else begin
+            top_history   <= {top_history[23:0], in_top};
+            start_history <= {start_history[1:0], in_valid & in_sof};
+        end
+    end
 
     always_comb begin
         if (!proof_started) begin
@@ -433,6 +544,24 @@ module stage_weights_one #(
                 assert (!differ);
             end else begin
                 assert (out_ok);
+            end
+
+            if (FLOW) begin
+                // first rows
+                assert (in_past_first || in_recent[IN_START-2:0] == '0);
+
+                // live pixels leave 25 clocks after they entered
+                for (int age = 0; age < 64 - 25; age++) begin
+                    assert (!out_recent[age] || in_recent[age+25]);
+                end
+
+                // Differing copies block the frame at the input, and an output frame that loads
+                // them holds no live pixel until the next frame's second row leaves.
+                assert (!(start_history == '0 & weights_differ) || blocked);
+                for (int age = 0; age < 25; age++) begin
+                    assert (!(out_frame_bad & in_recent[age]) || (top_history >> age) != '0);
+                end
+                assert (!out_frame_bad || top_history != '0 || blocked || (!in_past_first & !in_flushed));
             end
         end
     end

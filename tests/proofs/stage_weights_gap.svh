@@ -43,6 +43,8 @@
         .quiet          (quiet),
         .recent         (recent),
         .flushed        (flushed),
+        .stale          (),
+        .frame_bad      (),
         .settled        (settled),
         .ok             (limits_ok)
     );
