@@ -59,6 +59,38 @@ a deliberately broken input, listed below.
      - Static drop under four ways of feeding the TopMetal1 pins
      - None, figures only
      - Not applicable (figures for the integration notes)
+   * - Mutant proofs
+     - ``mutant-proofs``, ``mutant-proofs-quick``
+     - Equivalence of surviving mutants with the RTL, each on the smallest
+       unit that holds it
+     - Proved, and every control rejected
+     - The control change beside each part (see below)
+
+Mutant proofs
+-------------
+
+Sign-off replaces a mutant that its own short proof shows equal; the others
+count as survivors. Our proofs take the survivors that no input was found to
+catch and prove them equal with Yosys, ABC and SBY. Each part builds a copy
+of the RTL with the mutant by exact text edits under ``build/``, and runs
+beside a control change that the same proof must reject. A part that ends
+undecided, or whose control is not rejected, fails the target.
+
+* Survivors 0, 3 and 11 (stage 3's raw of flush rows, front RAM 2 bit 31,
+  bit 3 of the seed square) are proved with ABC's ``dsec`` and ``pdr`` in
+  about 30 s.
+* Survivor 2 (the read side's first-row flag) is proved in two steps on
+  ``u_pix_in`` with the read side. First 27 facts on the RTL close by
+  k-induction, then a miter of both read sides assumes them and closes by
+  k-induction (SBY with Z3). The only input assumption is two pixels a line,
+  from the width limit of the specification's Input timing limits. The
+  miter's control needs a bounded check of depth 32 (about 4 minutes), which
+  ``mutant-proofs-quick`` leaves out for CI.
+* Survivor 16 (stage 1's low weights) is a chain of seven parts, each
+  assuming only what an earlier part proved about the stream it receives,
+  with no input limit assumed (k-induction on z3 or yices, and pdr). It
+  takes about three minutes and, like the slow control of survivor 2, is
+  left out of ``mutant-proofs-quick``.
 
 Fanout
 ------

@@ -245,6 +245,11 @@ pixel: ``{30'b0, history[3:0], raw[13:0], offset[15:0]}``.
   frame before. Six line periods of blanking leave time for this.
 * Before the first frame after power-up, the read buffer holds zero offsets
   and zero history, or a stored map from an earlier run.
+* It starts each frame's writes at the buffer's start on a ``tuser[0]`` beat,
+  and writes no beat past the buffer's end. A frame whose lines differ in
+  width is aborted for ``GEOMETRY``: its rows can carry more write beats than
+  ``EXP_WIDTH`` (up to 2048), their data are not defined (see the interface
+  document), and it never commits.
 
 The read stream may be stalled at any time. A stall that leaves the 16-beat
 FIFO empty when a pixel arrives is an underrun, and the frame then does not
@@ -258,10 +263,15 @@ The block is not signed off. ``make signoff`` ends ``SIGNOFF OPEN`` and the
 release run ``SIGNOFF FAIL`` (run signoff-3), both on the one item below.
 
 * Mutants: the benches catch 24 of 30 mutants drawn over all modules against
-  a bar of 26 (19 of 20 in control logic against 14). Three of the six
-  survivors are proved equal by our own proofs, which sign-off does not read,
-  and three change no output that any legal input was found to show. They
-  stand in ``signoff/pending``, and run mutants-1 records the attempts.
+  a bar of 26 (19 of 20 in control logic against 14). No test within the
+  specification can catch the six survivors. Five (0, 2, 3, 11 and 16) are
+  proved equal by our own proofs (``make mutant-proofs``), and survivor 22
+  shows only in a frame whose lines differ in width, where the interface
+  leaves row lengths and data free. The sign-off command cuts its own proofs
+  at 20 s of CPU and does not read ours, so the item stands in
+  ``signoff/pending`` as a fault of the command, with our proofs standing in
+  for it. Runs mutants-1 and mutants-2 record the attempts (figures from
+  commit 09f9b5f's testbench on the frozen RTL).
 * The kit's extra DRC rules are left out of sign-off at this size, as at a
   release. Run drc-ex-1 found no marker in the four of their six parts that
   finished. The front-end part and the LU.c part did not finish within
