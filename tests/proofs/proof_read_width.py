@@ -130,7 +130,7 @@ def read_width(work: Path, slow: bool = True) -> bool:
     for name, copy, mode, depth, wanted in (("read_width_mutant", mutant, "prove", 10, "equal"),
                                             ("read_width_mutant_control", width_known_kept, "bmc", 32, "different")):
         if mode == "bmc" and not slow:
-            print(f"{name:34s} skipped    (about 5 minutes, runs in make signoff)", flush=True)
+            print(f"{name:34s} skipped    (about 4 minutes, runs in make signoff)", flush=True)
             continue
         verdict = sby(work, name, [HARNESS, pix_in, gold, copy], True, mode, depth)
         results.append(expect_sby(name, verdict, wanted))
