@@ -22,4 +22,5 @@ signoff-3  clean checkout,      +1.163    0.00      +0.065     1         0      
 drc-ex-1   extra DRC rules      n/a       n/a       n/a        n/a       0      four of six parts finished
 mutants-2  bench, mutants,      n/a       n/a       n/a        n/a       n/a    RTL; 24 of 30 all, 19 of 20 control;
            proofs                                                                 survivors 2 and 16 proved equal
+signoff-4  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
 =========  ===================  ========  ========  =========  ========  =====  ====================================
