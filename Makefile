@@ -28,6 +28,8 @@ include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 -include scripts/verify.mk
+include eco/eco.mk
+include tools/eco.mk
 include tests/proofs/proofs.mk
 
 # MODEL

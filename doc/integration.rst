@@ -245,11 +245,16 @@ pixel: ``{30'b0, history[3:0], raw[13:0], offset[15:0]}``.
   frame before. Six line periods of blanking leave time for this.
 * Before the first frame after power-up, the read buffer holds zero offsets
   and zero history, or a stored map from an earlier run.
-* It starts each frame's writes at the buffer's start on a ``tuser[0]`` beat,
-  and writes no beat past the buffer's end. A frame whose lines differ in
-  width is aborted for ``GEOMETRY``: its rows can carry more write beats than
-  ``EXP_WIDTH`` (up to 2048), their data are not defined (see the interface
-  document), and it never commits.
+* It starts each frame's writes at the buffer's start on a ``tuser[0]`` beat.
+  With release 1.1 (``ID`` 0x4E55_4302) the DMA needs no buffer guard of its
+  own: a frame writes at most ``EXP_WIDTH`` beats a row and ``EXP_HEIGHT``
+  rows, as the registers stood when its first pixel arrived, and every frame
+  that writes begins with a ``tuser[0]`` beat.
+* With release 1.0 the DMA must also write no beat past the buffer's end.
+  That release offers a beat for every real pixel, so a frame aborted for
+  ``GEOMETRY`` can carry rows of up to 2048 beats and more rows than
+  ``EXP_HEIGHT``, and a frame whose start beat is lost to a full FIFO still
+  sends its other beats. Neither frame commits.
 
 The read stream may be stalled at any time. A stall that leaves the 16-beat
 FIFO empty when a pixel arrives is an underrun, and the frame then does not

@@ -23,7 +23,7 @@ error. Configuration registers are reset by ``rst_n`` to the values given.
      - ``ID``
      - RO
      - 31:0
-     - 0x4E55_4301
+     - 0x4E55_4302 (release 1.1; 0x4E55_4301 in release 1.0)
      - block identifier and revision
    * - 0x004
      - ``CTRL``
@@ -229,13 +229,35 @@ describes. While the read side drops late beats or hunts for a start beat,
 Write stream
 ~~~~~~~~~~~~
 
-There is one beat per real pixel, in raster order, except in a frame whose
-lines differ in width. With ``m_axis_tready`` high it leaves at the pixel's
-latency ``L``. ``m_axis_tvalid`` never falls before its beat is taken, except
-in ``rst_n``. Bits 63:34 of
+Each frame's beats leave in raster order. With ``m_axis_tready`` high a
+beat leaves at its pixel's latency ``L``. ``m_axis_tvalid`` never falls
+before its beat is taken, except in ``rst_n``. Bits 63:34 of
 ``m_axis_tdata`` are zero in every cycle, whether a beat is offered or not.
-The beat whose FIFO is full when it arrives is lost, and that frame's last
-beat carries no commit.
+A beat that finds the 16-beat FIFO full is lost, and that frame's last beat
+carries no commit.
+
+Release 1.0 offers one beat per real pixel. Release 1.1 keeps every frame
+within its bounds ``W_b`` and ``H_b``, which are the ``EXP_WIDTH`` (0 counts
+as 2048) and ``EXP_HEIGHT`` that the frame's geometry check uses. The
+specification's Write stream section gives the rule and when the bounds are
+taken. A frame that keeps the input timing limits and its bounds gets one
+beat per pixel in both releases. At the ports, release 1.1 shows:
+
+* A real pixel gets a beat only if it lies within the bounds (``x < W_b``
+  and ``y < H_b``). The beat of a pixel outside them is not offered. It is
+  not a lost beat and sets no ``WR_OVERFLOW``.
+* A row cut at ``W_b`` ends with ``tlast`` on its ``W_b``-th beat, unless
+  that beat is lost or ``rst_n`` cuts the row. A shorter row ends with
+  ``tlast`` on its own last beat, as usual.
+* A frame with a pixel outside its bounds gets no commit beat. It is also
+  aborted for ``GEOMETRY``.
+* A frame whose start beat (``tuser[0]``) is lost to a full FIFO offers none
+  of its later beats, so every frame that reaches the DMA begins with a
+  ``tuser[0]`` beat.
+* A frame whose bounds were overwritten by the next frame's start before its
+  first pixel reached the output offers no beat at all and sets no
+  ``WR_OVERFLOW``. A frame that keeps the input timing limits never meets
+  this case.
 
 Lines of different widths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,8 +268,8 @@ says. Each stage emits row ``y`` while row ``y+1`` passes, so in such a frame
 the output rows take the lengths of later input lines. For that frame we
 leave the following free:
 
-* the number of pixels in each row of the pixel output and the number of
-  write beats in each row,
+* the number of pixels in each row of the pixel output and, in release 1.0,
+  the number of write beats in each row,
 * the data of those pixels and beats, the new history included,
 * the frame's ``STAT_COUNT`` and ``STAT_SUM``, which follow from that data.
 
@@ -259,6 +281,11 @@ keeps the framing rules. Its first write beat carries
 commit bit, bits 63:34 stay zero, ``pix_out_lv`` is high only while
 ``pix_out_fv`` is, and ``pix_out_fv`` is low for at least one clock before
 the next frame's first output pixel. The next frame that keeps the input limits is processed as usual.
+
+In release 1.1 the number of write beats is no longer free. A row carries a
+beat for each of its pixels at the output up to ``W_b`` of them, and only the
+first ``H_b`` rows carry beats (see Write stream). The rows' pixel counts at
+the pixel output stay free, and so do the data of pixels and beats.
 
 We give no values here because nobody can use them. The DMA discards a frame
 without a commit beat, so its offsets and history never reach a later frame,
@@ -284,6 +311,20 @@ Where requests meet
    * - APB write to a configuration register in the cycle of a unit's
        shadow load at its frame start
      - the shadow takes the old value, and the next frame sees the new one
+   * - APB write to ``EXP_WIDTH`` or ``EXP_HEIGHT`` during a frame or while
+       its last rows are still in the pipeline
+     - the frame's geometry check and, in release 1.1, its write beats keep
+       the bounds that the frame started with; the next frame uses the new
+       value
+   * - APB write to ``EXP_WIDTH`` or ``EXP_HEIGHT`` in the clock in which a
+       frame's first pixel is decided
+     - the frame takes the value that the register holds in that clock, for
+       its geometry check and, in release 1.1, for its write beats. A write
+       that lands at the end of that clock counts from the following frame
+       on, and the frame before keeps its own bounds. Only the geometry check
+       of the first pixel itself uses the value of the clock before, which
+       changes its outcome only where one of the two values is an
+       ``EXP_WIDTH`` of 1 or an ``EXP_HEIGHT`` of 0
    * - APB read of a statistics or geometry register in the cycle of its
        frame-end snapshot
      - the old value is returned; ``FRAME_COUNT`` and ``LAST_FRAME`` change
@@ -298,6 +339,16 @@ Where requests meet
    * - ``rst_n`` while the last beat of a frame waits in the write FIFO
      - the FIFO is cleared, ``m_axis_tvalid`` falls and no commit beat
        leaves for that frame
+   * - ``rst_n`` in the middle of a row cut at ``W_b`` (release 1.1)
+     - the FIFO is cleared and ``m_axis_tvalid`` falls, so the row ends
+       without a ``tlast`` beat; the frame gets no commit beat, as a cut frame
+       never does
+   * - the write FIFO full when a frame's start beat arrives
+     - the start beat is lost and ``WR_OVERFLOW`` is set. In release 1.1 none
+       of the frame's later beats is offered (and none sets
+       ``WR_OVERFLOW``), so the DMA sees no beat of that frame; release 1.0
+       loses only that beat and offers the rest of the frame without a
+       ``tuser[0]`` beat. The frame gets no commit beat in either release
    * - ``rst_n`` while an APB transfer waits for the main side
      - the transfer completes with ``pslverr`` high and no effect, unless the
        main side had already acknowledged it, in which case it completes

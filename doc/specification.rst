@@ -411,8 +411,44 @@ that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
 Write stream
 ~~~~~~~~~~~~
 
-The write side holds a 16-beat FIFO. A beat that finds it full is dropped,
+The write side holds a 16-beat FIFO. A beat that finds it full is lost,
 ``WR_OVERFLOW`` is set and the frame gets no commit beat.
+
+From release 1.1 on, the write side keeps each frame within its bounds
+``W_b`` and ``H_b``: the ``EXP_WIDTH`` (0 counts as 2048) and ``EXP_HEIGHT``
+that ``u_pix_in`` holds for the frame's geometry check. ``u_pix_in`` takes
+them into its shadow while no frame is active, so a frame's bounds are the
+register values of the clock in which its first pixel is decided, and they
+hold until its last line ends. They travel with the frame to ``u_out``: a
+register write that lands while the frame's last rows are still in the
+pipeline, or at the next frame's start, does not change them.
+
+* Pixel ``(x, y)`` of a real row gets a write beat only if ``x < W_b`` and
+  ``y < H_b``. A pixel beyond either bound is not offered. That is not a lost
+  beat: it sets no ``WR_OVERFLOW``.
+* The beat of ``x = W_b - 1`` carries ``tlast``, so a row cut at ``W_b``
+  ends on its ``W_b``-th beat, unless that beat is lost or ``rst_n`` cuts the
+  row.
+* Every frame that offers beats starts with its ``tuser[0]`` beat at
+  ``(0, 0)``. If that beat is lost to a full FIFO, no later beat of the frame
+  is offered; ``WR_OVERFLOW`` is set for the lost beat as for any other.
+* A frame with a pixel beyond its bounds gets no commit beat. Such a frame
+  is also aborted for ``GEOMETRY``. Bits 63:34 stay zero.
+* ``u_out`` holds the bounds of one frame that is on its way. Should a
+  second frame start at ``u_pix_in`` before the first pixel of the waiting
+  frame reaches ``u_out``, the waiting frame's bounds are lost and that frame
+  offers no beat at all (and no ``WR_OVERFLOW``). Within the input timing
+  limits the next frame starts at least ``4*T - 109`` clocks after that
+  first pixel, so this cannot happen to a frame that keeps them; it takes a
+  frame of one line with a line period of 36 clocks or less, or any frame
+  with a line period of 27 clocks or less.
+* A frame that keeps the input timing limits and its bounds has one beat per
+  pixel, as before, with the same data and latency ``L``, whatever the
+  register writes. The pixel output does not change in any frame.
+
+Release 1.0 offers a beat for every real pixel, so a frame aborted for
+``GEOMETRY`` can carry rows of up to 2048 beats and more than ``EXP_HEIGHT``
+rows. ``ID`` tells the releases apart (interface, Registers).
 
 Clocks, resets and test
 -----------------------

@@ -203,6 +203,13 @@ def process_frame(config, raw, read, stages=4, nobeat=None, frozen=None, aborted
     where nobeat). frozen is the frozen bit of every pixel as it enters the
     front end, and aborted the frozen bit of the frame's flush rows (by default
     the last pixel's).
+
+    The model defines frames of one width. The written fields give one write
+    beat per pixel in raster order, which is the write stream of a frame that
+    keeps its bounds (EXP_WIDTH by EXP_HEIGHT). A frame that breaks them is
+    aborted for geometry, and from release 1.1 on the block offers no beat
+    beyond the bounds. The fields are not cut to match, so such a frame is not
+    modelled beat for beat.
     """
     raw = as_frame(raw, 0, (1 << 14) - 1, "raw")
     offset = as_frame(read.offset, -(1 << 15), (1 << 15) - 1, "offset")
