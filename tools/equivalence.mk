@@ -4,6 +4,7 @@
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_NAME ?= synth
+EQ_RTL ?= $(RTL_FILES)
 # A netlist whose clock gates already have their test enable on test_mode needs test_mode: 0 as well
 EQ_CONSTANTS ?= {scan_en: 0}
 comma := ,
@@ -15,7 +16,7 @@ equivalence: $(EQ_NETLIST) tools/eqcheck_job.yaml tools/eqcheck_netlist.py | bui
 	rm -rf build/equivalence/$(EQ_NAME)
 	mkdir -p build/equivalence/$(EQ_NAME)/in
 	$(GATESYN) ref --top nuc -G STAGES=$(STAGES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		-o build/equivalence/$(EQ_NAME)/in/ref.v --findings build/equivalence/$(EQ_NAME)/in/ref.findings $(RTL_FILES) \
+		-o build/equivalence/$(EQ_NAME)/in/ref.v --findings build/equivalence/$(EQ_NAME)/in/ref.findings $(EQ_RTL) \
 		> build/equivalence/$(EQ_NAME)/ref.log 2>&1 || { tail -n 20 build/equivalence/$(EQ_NAME)/ref.log; exit 1; }
 	python3 tools/eqcheck_netlist.py --top nuc --remove-port scan_out $(EQ_NETLIST) build/equivalence/$(EQ_NAME)/in/net.v
 	cp -r $(EQ_HINTS) build/equivalence/$(EQ_NAME)/in/hints
