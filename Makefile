@@ -28,8 +28,6 @@ include tools/tools.mk
 include tools/equivalence.mk
 include scripts/checks.mk
 -include scripts/verify.mk
-include eco/eco.mk
-include tools/eco.mk
 include tests/proofs/proofs.mk
 
 # MODEL
@@ -51,8 +49,9 @@ lint:
 
 BENCH_CORES ?= 3
 
+# Release 1.0's RTL and bench are frozen, so its mutants and coverage go with the ECO's RTL (eco-bench)
 bench: | build
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-bench -j $(BENCH_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench -j $(BENCH_CORES)
 
 # SYNTHESIS
 UNIT_AREA := $(SYNTH_DIR)/reports/unit_area.rst
@@ -77,6 +76,8 @@ SIGNOFF_STEPS := model rom lint mutant-proofs synth equivalence checks
 -include flow/flow.mk
 include tools/views.mk
 include scripts/views.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # ROUTED DESIGN
 # The routed netlist against the RTL, with scan held off, and the stage registers' fanout
@@ -119,7 +120,7 @@ drc-extra: finish
 # and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
 # routing (eight threads), and the routed design's checks run side by side at the end. Each
 # sub-make runs its own list in order, so no step waits on a sibling's output.
-CI_RTL := model rom lint mutant-proofs-quick bench
+CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
@@ -147,8 +148,12 @@ SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing l
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: $(SIGNOFF_STEPS)
+# Release 1.0 first, then ECO 1 on its routed layout (release 1.1), each with its own configuration
+ECO_SIGNOFF_STEPS := eco-lint eco-layout eco-checks eco-views
+
+signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

@@ -26,3 +26,95 @@ eco-lint: $(ECO_SRC)/applied
 
 eco-bench: $(ECO_SRC)/applied | build
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco1-bench -j $(BENCH_CORES)
+
+# ECO LAYOUT
+# The patch plan lists what the routed layout of release 1.0 must take from the resynthesized netlist.
+# The ECO stage applies it to that layout's database, places, repairs and routes the change and fills
+# the rows again; the flow's finishing steps then write the database, DEF and GDS.
+ECO_PLAN := $(ECO_DIR)/patch/plan.tcl
+ECO_WORK := $(abspath $(ECO_DIR)/flow/work)
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/nuc/base
+ECO_REPORTS := $(ECO_WORK)/reports/ihp-sg13g2/nuc/base
+ECO_LAYOUT_DIR := $(ECO_DIR)/flow
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_SPARE_COLUMNS := 20
+ECO_SPARE_ROWS := 3
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+	WORK_HOME=$(ECO_WORK) NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
+	LAYOUT_SETTINGS_TCL=$(LAYOUT_SETTINGS) LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+.PHONY: eco-plan eco-layout
+
+eco-plan: $(ECO_PLAN)
+
+eco-layout: $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc.gds
+
+$(ECO_PLAN): scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/nuc.def
+	mkdir -p $(dir $@)
+	python3 scripts/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS)) --start $(SYNTH_NETLIST) --layout $(LAYOUT_FINAL)/nuc.def \
+		--new $(ECO_SYNTH_NETLIST) --prefix eco1 --plan $(ECO_DIR)/patch/plan.json --plan-tcl $@ \
+		| tee $(ECO_DIR)/patch/plan.log
+
+$(ECO_LAYOUT_DIR)/5_route.odb $(ECO_LAYOUT_DIR)/scan_chains.rpt &: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_route.sdc \
+		$(ECO_PLAN) flow/eco/eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/modes.tcl flow/config_route.mk
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT_DIR)
+	cp $(LAYOUT_DIR)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	cp $(LAYOUT_DIR)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(LAYOUT_DIR)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_PREFIX=eco1 ECO_SPARE_COLUMNS=$(ECO_SPARE_COLUMNS) ECO_SPARE_ROWS=$(ECO_SPARE_ROWS) \
+		NUC_FLOW=$(abspath flow) ECO_SCAN_REPORT=$(abspath $(ECO_LAYOUT_DIR)/scan_chains.rpt) \
+		$(ECO_LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco.tcl) > $(ECO_LAYOUT_DIR)/eco.log 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT_DIR)/eco.log; exit 1; }
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_LAYOUT_DIR)/5_route.odb
+
+$(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_LAYOUT_MAKE) do-finish do-gds > $(ECO_LAYOUT_DIR)/finish.log 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT_DIR)/finish.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT_DIR)/
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+$(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc.gds &: $(ECO_LAYOUT_DIR)/6_final.odb
+	mkdir -p $(ECO_LAYOUT)
+	cp $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/nuc.def
+	cp $(ECO_LAYOUT_DIR)/6_final.gds $(ECO_LAYOUT)/nuc.gds
+
+# ECO CHECKS
+# The routed ECO netlist against the patched RTL with scan held off, its fanout, its chains shifting,
+# and the TopMetal2 spacing
+.PHONY: eco-equivalence eco-fanout eco-scan-shift eco-tm2-spacing eco-reset-x eco-checks
+
+eco-equivalence: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v EQ_NAME=eco1-final \
+		EQ_RTL="$(ECO_RTL_FILES)" EQ_HINTS=$(ECO_SYNTH_DIR)/hints EQ_CONSTANTS='{scan_en: 0, test_mode: 0}'
+
+eco-fanout: $(ECO_LAYOUT)/nuc.def
+	$(MAKE) --no-print-directory fanout FANOUT_NETLIST=$(ECO_LAYOUT)/nuc.def CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-scan-shift: $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT_DIR)/scan_chains.rpt
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(ECO_LAYOUT)/nuc.def SCAN_DIR=$(ECO_DIR)/scan \
+		SCAN_REPORT=$(ECO_LAYOUT_DIR)/scan_chains.rpt
+
+eco-tm2-spacing: $(ECO_LAYOUT)/nuc.gds
+	$(MAKE) --no-print-directory tm2-spacing TM2_GDS=$(ECO_LAYOUT)/nuc.gds CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-reset-x: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
+
+eco-checks: eco-equivalence eco-fanout eco-scan-shift eco-tm2-spacing eco-reset-x
+
+# RELEASE 1.1 VIEWS
+# Written from the ECO's routed layout by the same rules as release 1.0's. make eco-views-update copies
+# the LEF, both Liberty files and the pin list into views/eco1/ once the views check has passed.
+ECO_VIEWS_OVERRIDES = VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK=$(ECO_DIR)/viewswork VIEWS_DB=$(ECO_LAYOUT_DIR)/6_final.odb \
+	VIEWS_DEF=$(ECO_LAYOUT)/nuc.def VIEWS_GDS=$(ECO_LAYOUT)/nuc.gds
+
+.PHONY: eco-views eco-views-update
+
+eco-views: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_OVERRIDES)
+
+eco-views-update: eco-views
+	mkdir -p views/eco1
+	cp $(patsubst views/%,$(ECO_DIR)/views/%,$(VIEWS_COMMITTED)) views/eco1/
