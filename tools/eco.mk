@@ -1,8 +1,5 @@
 # ECO SYNTHESIS
 # The patched RTL of ECO 1 goes through gatesyn with release 1.0's script, settings and constraints
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/nuc_synth.v
-
 $(ECO_SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(ECO_SRC)/applied | build
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)/reports
