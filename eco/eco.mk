@@ -6,6 +6,8 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/nuc_eco1.toml
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TB_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/nuc_synth.v
 
 .PHONY: eco-src eco-lint eco-bench
 
@@ -49,9 +51,10 @@ eco-plan: $(ECO_PLAN)
 
 eco-layout: $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc.gds
 
-$(ECO_PLAN): scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/nuc.def
+$(ECO_PLAN): scripts/eco_patch.py $(LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST) $(LAYOUT_FINAL)/nuc.def
 	mkdir -p $(dir $@)
-	python3 scripts/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS)) --start $(SYNTH_NETLIST) --layout $(LAYOUT_FINAL)/nuc.def \
+	python3 scripts/eco_patch.py $(addprefix --liberty ,$(SLOW_LIBS)) --start $(LAYOUT_DIR)/6_final.v \
+		--layout $(LAYOUT_FINAL)/nuc.def --inserted-port 'scan_out\[' \
 		--new $(ECO_SYNTH_NETLIST) --prefix eco1 --plan $(ECO_DIR)/patch/plan.json --plan-tcl $@ \
 		| tee $(ECO_DIR)/patch/plan.log
 
@@ -70,8 +73,10 @@ $(ECO_LAYOUT_DIR)/5_route.odb $(ECO_LAYOUT_DIR)/scan_chains.rpt &: $(LAYOUT_DIR)
 
 $(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_*
-	$(ECO_LAYOUT_MAKE) do-finish do-gds > $(ECO_LAYOUT_DIR)/finish.log 2>&1 \
+	$(ECO_LAYOUT_MAKE) do-finish > $(ECO_LAYOUT_DIR)/finish.log 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT_DIR)/finish.log; exit 1; }
+	$(ECO_LAYOUT_MAKE) do-gds > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT_DIR)/
 	cp $(ECO_RESULTS)/6_final.odb $@
 
@@ -118,3 +123,13 @@ eco-views: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc
 eco-views-update: eco-views
 	mkdir -p views/eco1
 	cp $(patsubst views/%,$(ECO_DIR)/views/%,$(VIEWS_COMMITTED)) views/eco1/
+
+# PICTURE
+# The cells that the ECO added, in red, and its spare cells, in blue, over the die and its SRAMs
+.PHONY: eco-picture
+
+eco-picture: $(ECO_DIR)/eco_routed.png
+
+$(ECO_DIR)/eco_routed.png: $(LAYOUT_FINAL)/nuc.def $(ECO_LAYOUT)/nuc.def scripts/eco_added.py scripts/eco_picture.py
+	python3 scripts/eco_added.py $(LAYOUT_FINAL)/nuc.def $(ECO_LAYOUT)/nuc.def > $(ECO_DIR)/added.txt
+	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/nuc.def --added $(ECO_DIR)/added.txt --png $@ --lef $(SRAM_LEFS)

@@ -46,7 +46,7 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
      input  logic        in_valid,
      input  logic        in_sof,
      input  logic        in_sol,
-@@ -67,10 +72,94 @@
+@@ -67,10 +72,98 @@
          end
      end
  
@@ -60,7 +60,8 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
 +    logic [11:0] next_height;
 +    logic [3:0]  waiting;
 +    logic [11:0] width_last;
-+    logic [11:0] rows_left;
++    logic [11:0] height;
++    logic [11:0] rows;         // rows begun since the last frame's last pixel
 +    logic [10:0] x;
 +    logic        frame_open;   // the frame's start beat was taken and its bounds are known
 +    logic        row_open;     // the row lies within the frame's height
@@ -71,22 +72,23 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
 +    logic        bounds_known;
 +    logic        frame_open_now;
 +    logic        row_open_now;
-+    logic [11:0] width_last_now;
 +    logic [10:0] x_now;
 +    logic        x_inside;
 +    logic        x_last;
 +    logic        in_bounds;
 +    logic        offered;
 +
++    // Row 0 and x = 0 lie within any bounds, so the first pixel needs the waiting bounds only for
++    // an empty height and for a width of one. The rest of the frame compares with the bounds taken
++    // at its first pixel, which keeps the stream's frame start off most of this logic.
 +    assign first          = real_pixel & in_sof;
 +    assign row_start      = real_pixel & in_sol;
 +    assign bounds_known   = (waiting == 4'd1);
 +    assign frame_open_now = in_sof ? bounds_known : frame_open;
-+    assign width_last_now = in_sof ? next_width_last : width_last;
-+    assign row_open_now   = ~in_sol ? row_open : in_sof ? (next_height != 12'd0) : (rows_left != 12'd0);
++    assign row_open_now   = ~in_sol ? row_open : in_sof ? (next_height != 12'd0) : (rows < height);
 +    assign x_now          = in_sol ? 11'd0 : x + 11'd1;
-+    assign x_inside       = ({1'b0, x_now} <= width_last_now);
-+    assign x_last         = ({1'b0, x_now} == width_last_now);
++    assign x_inside       = ({1'b0, x_now} <= width_last);
++    assign x_last         = in_sof ? (next_width_last == 12'd0) : ({1'b0, x_now} == width_last);
 +    assign in_bounds      = frame_open_now & row_open_now & x_inside;
 +    assign offered        = real_pixel & in_bounds;
 +
@@ -111,20 +113,22 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            width_last <= '0;
-+            rows_left  <= '0;
++            height     <= '0;
++            rows       <= '0;
 +            x          <= '0;
 +            row_open   <= 1'b0;
 +        end else begin
 +            if (first) begin
 +                width_last <= next_width_last;
++                height     <= next_height;
++            end
++            if (frame_last) begin
++                rows <= '0;
++            end else if (row_start && rows != 12'hFFF) begin
++                rows <= rows + 12'd1;
 +            end
 +            if (row_start) begin
 +                row_open <= row_open_now;
-+                if (in_sof) begin
-+                    rows_left <= (next_height == 12'd0) ? 12'd0 : next_height - 12'd1;
-+                end else if (rows_left != 12'd0) begin
-+                    rows_left <= rows_left - 12'd1;
-+                end
 +            end
 +            if (real_pixel) begin
 +                x <= x_now;
@@ -142,7 +146,7 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
      logic        commit;
      logic [36:0] beat;
      logic [36:0] head;
-@@ -78,8 +167,9 @@
+@@ -78,8 +171,9 @@
      logic        head_valid;
  
      assign dropped_before = ~in_sof & dropped;
@@ -154,7 +158,7 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
  
      nuc_fifo #(
          .WIDTH (37),
-@@ -87,7 +177,7 @@
+@@ -87,7 +181,7 @@
      ) u_fifo (
          .clk        (clk),
          .rst_n      (rst_n),
@@ -163,7 +167,7 @@ diff -ruN a/rtl/nuc_out.sv b/rtl/nuc_out.sv
          .push_data  (beat),
          .push_taken (push_taken),
          .pop        (head_valid & m_axis_tready),
-@@ -105,15 +195,23 @@
+@@ -105,15 +199,23 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              dropped         <= 1'b0;

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Functional ECO patch: what the routed layout must take from a resynthesized netlist.
 
-Both netlists come from the same synthesis script, so registers, ports and macros keep their names.
+The start is the routed layout's own netlist, so every net that the patch takes from it carries in the
+layout the function that it has here. Registers, ports and macros keep their names in both.
 Every endpoint (a register's or macro's input pin, a clock gate's enable, an output port) gets a
 structural signature of its fan-in cone, taken through buffers up to registers, macros, ports and
 constants. An endpoint whose signature differs, or that is new, gets the new netlist's cone. Within
@@ -16,9 +17,6 @@ import re
 import sys
 from collections import defaultdict
 
-CELL_LINE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$\[\].]+)\s*\($")
-PIN_LINE = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
-PORT_DECL = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([\w]+)\s*;")
 FLOP = re.compile(r"^sg13g2_s?dfrbpq?_\d$")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -100,45 +98,64 @@ def clean(name):
 
 
 class Netlist:
-    def __init__(self, path, directions):
+    def __init__(self, path, directions, inserted=()):
+        self.inserted = inserted
         self.cells = {}
         self.ports = {}
         self.driver = {}
         self.loads = defaultdict(list)
-        cell = None
-        for line in open(path):
-            match = PORT_DECL.match(line)
-            if match:
-                direction, high, low, name = match.groups()
+        alias = {}
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
+        for statement in text.split(";"):
+            statement = statement.strip()
+            words = statement.split(None, 1)
+            if not words:
+                continue
+            if words[0] in ("input", "output"):
+                match = re.match(r"(?:input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
+                if not match:
+                    sys.exit("cannot read the port declaration: %s" % statement)
+                high, low, name = match.groups()
                 if high is None:
-                    self.ports[name] = direction
+                    self.ports[name] = words[0]
                 else:
-                    for bit in range(int(low), int(high) + 1):
-                        self.ports["%s[%d]" % (name, bit)] = direction
-                continue
-            match = CELL_LINE.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire"):
+                    for bit in range(min(int(low), int(high)), max(int(low), int(high)) + 1):
+                        self.ports["%s[%d]" % (name, bit)] = words[0]
+            elif words[0] == "assign":
+                match = re.match(r"assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+                if not match:
+                    sys.exit("cannot read the assignment: %s" % statement)
+                alias[clean(match.group(1))] = clean(match.group(2))
+            elif words[0].startswith(("sg13g2_", "RM_")):
+                match = re.match(r"(\w+)\s+(\\\S+|[\w$\[\].]+)\s*\((.*)\)$", statement, re.S)
+                if not match:
+                    sys.exit("cannot read the cell: %s" % statement[:200])
                 cell = {"name": clean(match.group(2)), "master": match.group(1), "pins": {}}
-                continue
-            if cell is not None:
-                match = PIN_LINE.match(line)
-                if match:
-                    net = match.group(2).strip()
+                for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)", match.group(3)):
+                    net = net.strip()
                     if net.startswith("{"):
                         bits = [clean(b) for b in net.strip("{} ").split(",")]
                         for index, bit in enumerate(bits):
-                            cell["pins"]["%s[%d]" % (match.group(1), len(bits) - 1 - index)] = bit
+                            cell["pins"]["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
                     else:
-                        cell["pins"][match.group(1)] = clean(net) if net else None
-                    continue
-                if line.strip() == ");":
-                    self.cells[cell["name"]] = cell
-                    cell = None
-                    continue
-                if line.strip().startswith("assign"):
-                    sys.exit("unexpected assign in a cell: %s" % line.strip())
-            elif line.strip().startswith("assign"):
-                sys.exit("netlist has an assign statement, which this script does not read: %s" % line.strip())
+                        cell["pins"][pin] = clean(net) if net else None
+                self.cells[cell["name"]] = cell
+            elif words[0] not in ("module", "wire", "endmodule"):
+                sys.exit("cannot read the statement: %s" % statement[:200])
+
+        # An assignment makes its left side another name of the right side's net
+        def canonical(net):
+            seen = 0
+            while net in alias and seen < 100:
+                net = alias[net]
+                seen += 1
+            return net
+
+        for cell in self.cells.values():
+            for pin, net in cell["pins"].items():
+                if net is not None:
+                    cell["pins"][pin] = canonical(net)
+        self.port_nets = {port: canonical(port) for port in self.ports}
         for cell in self.cells.values():
             pins = directions.get(cell["master"])
             if pins is None:
@@ -168,6 +185,8 @@ class Netlist:
             return "gate"
         if master in ("sg13g2_tiehi", "sg13g2_tielo"):
             return "tie"
+        if master.startswith("sg13g2_dll"):
+            return "latch"
         return "logic"
 
     def inputs(self, cell):
@@ -206,8 +225,8 @@ class Netlist:
                 self.memo[top] = ("register", REGISTER_SUFFIX.sub("", cell), pin)
                 stack.pop()
                 continue
-            if kind == "macro":
-                self.memo[top] = ("macro", cell, pin)
+            if kind in ("macro", "latch"):
+                self.memo[top] = (kind, cell, pin)
                 stack.pop()
                 continue
             if kind == "tie":
@@ -283,16 +302,6 @@ class Netlist:
             stack.pop()
         return values[net]
 
-    def clock_of(self, cell):
-        """A register's clock: the port, or the enable of the clock gate between."""
-        net = self.cells[cell]["pins"].get("CLK")
-        if net in self.driver:
-            gate, _ = self.driver[net]
-            if self.kind(gate) != "gate":
-                sys.exit("register %s is clocked by %s, which is no clock gate" % (cell, gate))
-            return ("gate", self.signature(self.cells[gate]["pins"]["GATE"])), gate
-        return ("port", net), None
-
     def endpoints(self):
         """Every input that ends a cone, keyed by a name that both netlists share."""
         points = {}
@@ -307,8 +316,8 @@ class Netlist:
                 for pin, net in self.inputs(name):
                     points[("macro", name, pin)] = net
         for port, direction in self.ports.items():
-            if direction == "output":
-                points[("port", port, "")] = port
+            if direction == "output" and not any(re.match(p, port) for p in self.inserted):
+                points[("port", port, "")] = self.port_nets[port]
         return points
 
 
@@ -349,6 +358,8 @@ def main():
     parser.add_argument("--start", required=True, help="netlist that the layout was built from")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="DEF of the start layout, whose nets can be taken")
+    parser.add_argument("--inserted-port", action="append", default=[],
+                        help="pattern of output ports that the layout adds or rewires, such as scan outputs")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--plan-tcl", required=True)
@@ -356,8 +367,8 @@ def main():
 
     directions = read_liberty_pins(args.liberty)
     layout_nets = read_def_nets(args.layout)
-    start = Netlist(args.start, directions)
-    new = Netlist(args.new, directions)
+    start = Netlist(args.start, directions, args.inserted_port)
+    new = Netlist(args.new, directions, args.inserted_port)
 
     # Nets of the start netlist by signature, and by value where the values tell functions apart; the
     # first name found stands for all equal ones
@@ -411,9 +422,15 @@ def main():
     new_points = new.endpoints()
     # A register's data is judged with its clock enable, as the value it takes at a clock edge
     def enable_net(netlist, cell):
+        """The enable of the clock gate ahead of a register, through the clock tree's buffers."""
         net = netlist.cells[cell]["pins"].get("CLK")
-        if net in netlist.driver:
-            return netlist.cells[netlist.driver[net][0]]["pins"]["GATE"], netlist.driver[net][0]
+        while net in netlist.driver:
+            driver = netlist.driver[net][0]
+            if netlist.kind(driver) == "gate":
+                return netlist.cells[driver]["pins"]["GATE"], driver
+            if not BUFFER.match(netlist.cells[driver]["master"]):
+                sys.exit("register %s is clocked through %s" % (cell, driver))
+            net = netlist.inputs(driver)[0][1]
         return None, None
 
     def state_nets(netlist, cell):

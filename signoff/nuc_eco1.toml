@@ -137,6 +137,267 @@ reason = "scan flops, chains and the clock gates' test enable are added in the l
 [decks]
 extra_rules = false
 
+# ECO ON RELEASE 1.0
+# The ECO starts from release 1.0's routed layout and keeps its ports, pins and their order, outline and
+# every cell's place. The ECO notes in doc/eco1.rst list each excepted name with its reason.
+[frozen]
+start = "build/layout/nuc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+    "_065203_",
+    "_065208_",
+    "_077285_",
+    "_077286_",
+    "_077287_",
+    "_077288_",
+    "_077289_",
+    "_077290_",
+    "_077291_",
+    "_077292_",
+    "_077293_",
+    "_077294_",
+    "_077295_",
+    "_078118_",
+    "_078121_",
+    "_078125_",
+    "_078175_",
+    "_078184_",
+    "_078294_",
+    "_078498_",
+    "_078499_",
+    "_078502_",
+    "_078503_",
+    "_078516_",
+    "_078517_",
+    "_078518_",
+    "_078520_",
+    "_078521_",
+    "_078522_",
+    "_078523_",
+    "_078524_",
+    "_078525_",
+    "_078527_",
+    "_078528_",
+    "_078529_",
+    "_078530_",
+    "_078531_",
+    "_078533_",
+    "_078534_",
+    "_078535_",
+    "_078536_",
+    "_078537_",
+    "_078538_",
+    "_078539_",
+    "_078540_",
+    "_078541_",
+    "_078542_",
+    "_078543_",
+    "_078544_",
+    "_078545_",
+    "_078546_",
+    "_078547_",
+    "_078548_",
+    "_078549_",
+    "_078550_",
+    "_078551_",
+    "_078552_",
+    "_078555_",
+    "_078556_",
+    "_078557_",
+    "_078558_",
+    "_079819_",
+    "_079820_",
+    "_079898_",
+    "_079899_",
+    "_079972_",
+    "_079973_",
+    "_080079_",
+    "_080080_",
+    "_080145_",
+    "_080146_",
+    "_080246_",
+    "_080247_",
+    "_080319_",
+    "_080320_",
+    "_080389_",
+    "_080390_",
+    "_080461_",
+    "_080462_",
+    "_080545_",
+    "_080546_",
+    "_080627_",
+    "_080628_",
+    "_080629_",
+    "_090256_",
+    "_090258_",
+    "_090260_",
+    "_090261_",
+    "_090263_",
+    "_090266_",
+    "_090267_",
+    "_090332_",
+    "_090333_",
+    "_090370_",
+    "_090371_",
+    "_090717_",
+    "_090718_",
+    "_090719_",
+    "_090740_",
+    "_090771_",
+    "_090784_",
+    "_090835_",
+    "_091354_",
+    "_091355_",
+    "_091357_",
+    "_091419_",
+    "_091421_",
+    "_091422_",
+    "_091423_",
+    "_091424_",
+    "_091425_",
+    "_091426_",
+    "_091427_",
+    "_091428_",
+    "_091429_",
+    "_091430_",
+    "_091432_",
+    "_091433_",
+    "_091434_",
+    "_091435_",
+    "_091623_",
+    "_091624_",
+    "_091625_",
+    "_091626_",
+    "_091627_",
+    "_091628_",
+    "_091636_",
+    "_091669_",
+    "_091945_",
+    "_091946_",
+    "_091973_",
+    "_091974_",
+    "_092197_",
+    "_092198_",
+    "_092201_",
+    "_092242_",
+    "_092243_",
+    "_092488_",
+    "_092489_",
+    "_096101_",
+    "_098049_",
+    "_098113_",
+    "_098202_",
+    "_098204_",
+    "_098205_",
+    "_098280_",
+    "_098447_",
+    "_098448_",
+    "_099126_",
+    "_099380_",
+    "_099408_",
+    "_103269_",
+    "_103270_",
+    "_103271_",
+    "_103272_",
+    "_103313_",
+    "_103314_",
+    "_103315_",
+    "_103316_",
+    "_103661_",
+    "_103662_",
+    "_103663_",
+    "_105078_",
+    "_105440_",
+    "_105441_",
+    "_105442_",
+    "_105443_",
+    "_105444_",
+    "_105445_",
+    "_105446_",
+    "_105447_",
+    "_105448_",
+    "_105460_",
+    "_105461_",
+    "_105462_",
+    "_105463_",
+    "_105464_",
+    "_105465_",
+    "_105466_",
+    "_105467_",
+    "_105468_",
+    "_105469_",
+    "_105470_",
+    "_105471_",
+    "_105472_",
+    "_105473_",
+    "_105474_",
+    "_105475_",
+    "fanout74707",
+    "fanout75209",
+    "fanout75210",
+    "fanout75211",
+    "fanout75293",
+    "fanout75294",
+    "fanout75296",
+    "fanout75297",
+    "fanout75312",
+    "fanout75316",
+    "fanout75330",
+    "max_cap72984",
+    "max_cap72985",
+    "max_cap72986",
+    "rebuffer2483",
+    "rebuffer76939",
+    "rebuffer76940",
+    "rebuffer76941",
+    "rebuffer76946",
+    "rebuffer77040",
+    "rebuffer77042",
+    "rebuffer77043",
+    "rebuffer77065",
+    "rebuffer77066",
+    "rebuffer77067",
+    "rebuffer77189",
+    "rebuffer77190",
+    "rebuffer77191",
+    "rebuffer77197",
+    "rebuffer77198",
+    "rebuffer77199",
+    "rebuffer77206",
+    "rebuffer77207",
+    "rebuffer78755",
+    "rebuffer78771",
+    "rebuffer78887",
+    "rebuffer78888",
+    "rebuffer78889",
+    "rebuffer78890",
+    "rebuffer78891",
+    "rebuffer78892",
+    "rebuffer78893",
+    "rebuffer78894",
+    "rebuffer78895",
+    "remap78624",
+    "remap78625",
+    "remap78628",
+    "remap78643",
+    "remap78644",
+    "remap78649",
+    "remap78679",
+    "remap78680",
+    "remap78691",
+    "remap78692",
+    "remap78693",
+]
+reason = "cells of release 1.0's logic that the patch left without a load, swept as dead"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2700
+
 # HAND-OFF VIEWS
 # Release 1.1's LEF, both Liberty files and the pin list under views/eco1/ are the ones that make eco-views writes
 [[rebuilt]]
