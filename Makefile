@@ -149,7 +149,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 first, then ECO 1 on its routed layout (release 1.1), each with its own configuration
-ECO_SIGNOFF_STEPS := eco-lint eco-layout eco-checks eco-views
+ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views
 
 signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

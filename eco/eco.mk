@@ -59,7 +59,7 @@ $(ECO_PLAN): scripts/eco_patch.py $(LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 		| tee $(ECO_DIR)/patch/plan.log
 
 $(ECO_LAYOUT_DIR)/5_route.odb $(ECO_LAYOUT_DIR)/scan_chains.rpt &: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/5_route.sdc \
-		$(ECO_PLAN) flow/eco/eco.tcl flow/eco/patch.tcl flow/eco/spares.tcl flow/modes.tcl flow/config_route.mk
+		$(ECO_PLAN) flow/eco/eco.tcl flow/eco/patch.tcl flow/eco/clock.tcl flow/eco/scan_enable.tcl flow/eco/spares.tcl flow/modes.tcl flow/config_route.mk
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LAYOUT_DIR)
 	cp $(LAYOUT_DIR)/6_final.odb $(ECO_RESULTS)/6_final.odb
@@ -107,7 +107,7 @@ eco-tm2-spacing: $(ECO_LAYOUT)/nuc.gds
 eco-reset-x: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
 
-eco-checks: eco-equivalence eco-fanout eco-scan-shift eco-tm2-spacing eco-reset-x
+eco-checks: eco-equivalence eco-fanout eco-scan-shift eco-tm2-spacing eco-reset-x eco-except
 
 # RELEASE 1.1 VIEWS
 # Written from the ECO's routed layout by the same rules as release 1.0's. make eco-views-update copies
@@ -133,3 +133,21 @@ eco-picture: $(ECO_DIR)/eco_routed.png
 $(ECO_DIR)/eco_routed.png: $(LAYOUT_FINAL)/nuc.def $(ECO_LAYOUT)/nuc.def scripts/eco_added.py scripts/eco_picture.py
 	python3 scripts/eco_added.py $(LAYOUT_FINAL)/nuc.def $(ECO_LAYOUT)/nuc.def > $(ECO_DIR)/added.txt
 	python3 scripts/eco_picture.py --def $(ECO_LAYOUT)/nuc.def --added $(ECO_DIR)/added.txt --png $@ --lef $(SRAM_LEFS)
+
+# The cells of release 1.0 that the ECO removed, which configuration nuc_eco1 must list under
+# [frozen] except, and a check that it lists exactly these
+.PHONY: eco-except
+
+$(ECO_DIR)/removed.txt: $(LAYOUT_FINAL)/nuc.def $(ECO_LAYOUT)/nuc.def scripts/eco_added.py
+	python3 scripts/eco_added.py $(ECO_LAYOUT)/nuc.def $(LAYOUT_FINAL)/nuc.def > $@
+
+eco-except: $(ECO_DIR)/removed.txt
+	sed -n '/^except = \[/,/^\]/p' $(ECO_CONFIG) | sed -n 's/^ *"\(.*\)",$$/\1/p' | sort > $(ECO_DIR)/excepted.txt
+	sort $< | diff - $(ECO_DIR)/excepted.txt && echo "frozen except list: $$(wc -l < $<) names, as removed"
+
+# MUTANT PROOFS ON THE PATCHED RTL
+# The ECO's mutant draw has release 1.0's survivors; the same proofs run on the patched copy
+.PHONY: eco-mutant-proofs
+
+eco-mutant-proofs: $(ECO_SRC)/applied
+	NUC_PROOF_RTL=$(ECO_SRC)/rtl python3 tests/proofs/mutant_proofs.py --work $(ECO_DIR)/proofs

@@ -343,8 +343,6 @@ except = [
     "fanout75312",
     "fanout75316",
     "fanout75330",
-    "max_cap72984",
-    "max_cap72985",
     "max_cap72986",
     "rebuffer2483",
     "rebuffer76939",

@@ -34,6 +34,9 @@ proc lock_start {lock} {
 set ::eco_status [dict create]
 lock_start 1
 detailed_placement
+source [file join $eco_dir clock.tcl]
+source [file join $eco_dir scan_enable.tcl]
+detailed_placement
 source [file join $eco_dir spares.tcl]
 detailed_placement
 check_placement -verbose
@@ -41,17 +44,25 @@ check_placement -verbose
 # REPAIR
 # Only new cells and the nets that the patch touched may change: the start layout's cells and other
 # nets are held, so repair buffers and sizes the patch alone
-foreach inst [$block getInsts] {
-  if {[dict exists $::eco_start_names [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 set touched_names [dict create]
 foreach net $::eco_touched {
   dict set touched_names [$net getName] 1
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_names [$net getName]]} {
+proc hold_start {hold} {
+  global block touched_names
+  foreach inst [$block getInsts] {
+    if {[dict exists $::eco_start_names [$inst getName]] && ![string match *_spare_* [$inst getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+  foreach net [$block getNets] {
+    if {!$hold} {
+      $net setDoNotTouch 0
+      continue
+    }
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $touched_names [$net getName]]} {
+      continue
+    }
     set new 0
     foreach iterm [$net getITerms] {
       if {![dict exists $::eco_start_names [[$iterm getInst] getName]]} {
@@ -64,6 +75,32 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Nets that reach a cell that the start layout lacks, or whose pins the patch changed
+proc changed_nets {} {
+  global block touched_names
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set redo [dict exists $touched_names [$net getName]]
+    if {!$redo} {
+      foreach iterm [$net getITerms] {
+        if {![dict exists $::eco_start_names [[$iterm getInst] getName]]} {
+          set redo 1
+          break
+        }
+      }
+    }
+    if {$redo} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+hold_start 1
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -75,49 +112,48 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-foreach inst [$block getInsts] {
-  if {[dict exists $::eco_start_names [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+hold_start 0
 lock_start 0
 
 # ROUTE
 # Nets whose pins changed or moved lose their wires; the rest keep theirs
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set redo [dict exists $touched_names [$net getName]]
-  if {!$redo} {
-    foreach iterm [$net getITerms] {
-      if {![dict exists $::eco_start_names [[$iterm getInst] getName]]} {
-        set redo 1
-        break
-      }
-    }
-  }
-  if {$redo} {
+proc reroute {label} {
+  set count 0
+  foreach net [changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr count
     }
-    incr rerouted
+  }
+  puts "eco: $count nets rerouted ($label)"
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
   }
 }
-puts "eco: $rerouted nets rerouted"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
+reroute patch
+
+# HOLD ON THE ROUTED PATCH
+# Placement's estimate leaves a few hold misses on the patch once it is routed and extracted, so a
+# second round repairs hold on the extracted wires and routes its buffers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_route.spef
+read_spef $::env(RESULTS_DIR)/eco_route.spef
+report_worst_slack -min
+global_route -start_incremental
+hold_start 1
+lock_start 1
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+hold_start 0
+lock_start 0
+reroute hold
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL
@@ -129,38 +165,6 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 # SCAN CHAINS
 # Each chain is followed from its input port through scan data pins, buffers, delay cells and inverter
 # pairs, to its output port. Its length goes to the report that the scan shift test reads.
-proc scan_copies {net} {
-  set found [list $net]
-  set seen [dict create "$net 0" 1]
-  set queue [list [list $net 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue item]
-    lassign $item current inverted
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        set next [list [[$inst findITerm X] getNet] $inverted]
-      } elseif {[string match sg13g2_inv_* $master]} {
-        set next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-      } else {
-        continue
-      }
-      if {[lindex $next 0] eq "NULL" || [dict exists $seen $next]} {
-        continue
-      }
-      dict set seen $next 1
-      lappend queue $next
-      if {![lindex $next 1]} {
-        lappend found [lindex $next 0]
-      }
-    }
-  }
-  return $found
-}
 set report [open $::env(ECO_SCAN_REPORT) w]
 puts $report "chain  flops  lockups    hops_um first .. last"
 for {set chain 0} {$chain < 16} {incr chain} {

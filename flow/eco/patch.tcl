@@ -70,6 +70,40 @@ proc buffered_copies {net {delays 0}} {
   return $found
 }
 
+# The nets that carry a net's value through buffers, delay cells and inverter pairs
+proc scan_copies {net} {
+  set found [list $net]
+  set seen [dict create "$net 0" 1]
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item current inverted
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set next [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+      } else {
+        continue
+      }
+      if {[lindex $next 0] eq "NULL" || [dict exists $seen $next]} {
+        continue
+      }
+      dict set seen $next 1
+      lappend queue $next
+      if {![lindex $next 1]} {
+        lappend found [lindex $next 0]
+      }
+    }
+  }
+  return $found
+}
+
 proc nearest_net {nets place {room 0}} {
   global fanout_limit
   set best "NULL"
@@ -91,8 +125,15 @@ proc nearest_net {nets place {room 0}} {
   return $best
 }
 
+# The database keeps the netlist's escaped names, with a backslash before each bracket that is part of
+# a name, and new names follow it so that the DEF and the parasitics name them alike
+proc escaped {name} {
+  return [string map {\[ \\\[ \] \\\]} [string map {\\ {}} $name]]
+}
+
 proc new_instance {master name place} {
   global block db
+  set name [escaped $name]
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
     utl::error FLW 931 "eco: no master $master"
@@ -108,6 +149,7 @@ proc new_instance {master name place} {
 
 proc new_net {name} {
   global block
+  set name [escaped $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -141,9 +183,18 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
+# A unit is the instance path up to the unit's own name, such as u_out or g_stage[3].u_stage
+proc unit_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^(g_stage\[\d+\]\.u_stage|u_[a-z_]+)} $name unit]} {
+    return $unit
+  }
+  return top
+}
+
 proc start_instance {name} {
   global block
-  set inst [$block findInst $name]
+  set inst [$block findInst [escaped $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 934 "eco: the layout has no instance $name"
   }
@@ -252,7 +303,7 @@ dict for {key others} $links {
   if {[string match fixed:* $key]} {
     dict set place $key [centre [start_instance [string range $key 6 end]]]
   } elseif {[string match start:* $key]} {
-    set net [$block findNet [string range $key 6 end]]
+    set net [$block findNet [escaped [string range $key 6 end]]]
     if {$net eq "NULL"} {
       utl::error FLW 935 "eco: the layout has no net [string range $key 6 end]"
     }
@@ -269,6 +320,29 @@ dict for {key others} $links {
     if {$at ne ""} {
       dict set place $key $at
     }
+  }
+}
+# New registers start at the centre of their unit's registers in the layout, and the copied logic
+# settles between them and the signals it reads
+set unit_sum [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set unit [unit_of [$inst getName]]
+  lassign [centre $inst] x y
+  if {[dict exists $unit_sum $unit]} {
+    lassign [dict get $unit_sum $unit] sx sy n
+    dict set unit_sum $unit [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+  } else {
+    dict set unit_sum $unit [list $x $y 1]
+  }
+}
+foreach register [dict get $plan registers] {
+  set unit [unit_of [dict get $register name]]
+  if {[dict exists $unit_sum $unit]} {
+    lassign [dict get $unit_sum $unit] sx sy n
+    dict set place "cell:[dict get $register name]" [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
   }
 }
 set fixed_keys [dict keys $place]
@@ -316,7 +390,10 @@ proc resolve {ref at} {
       return [new_net [dict get $ref name]]
     }
     start {
-      set net [$block findNet [dict get $ref name]]
+      set net [$block findNet [escaped [dict get $ref name]]]
+      if {$net eq "NULL"} {
+        utl::error FLW 943 "eco: the layout has no net [dict get $ref name]"
+      }
       return [nearest_net [buffered_copies $net] $at]
     }
     port {
@@ -328,7 +405,7 @@ proc resolve {ref at} {
       set master [expr {[dict get $ref value] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
       set pin [expr {[dict get $ref value] ? "L_HI" : "L_LO"}]
       set tie [new_instance $master "${prefix}_tie_$tie_count" $at]
-      set net [new_net "${prefix}_tie_$tie_count"]
+      set net [new_net "${prefix}_tie_${tie_count}_net"]
       [$tie findITerm $pin] connect $net
       return $net
     }
@@ -348,7 +425,7 @@ foreach cell [dict get $plan cells] {
 }
 
 # NEW REGISTERS
-set scan_enable_nets [buffered_copies [[$block findBTerm scan_en] getNet]]
+set ::eco_scan_enable_pins {}
 set new_registers [dict create]
 foreach register [dict get $plan registers] {
   set name [dict get $register name]
@@ -368,9 +445,7 @@ foreach register [dict get $plan registers] {
     [$inst findITerm Q] connect $net
     touch $net
   }
-  set net [nearest_net $scan_enable_nets $at]
-  [$inst findITerm SCE] connect $net
-  touch $net
+  lappend ::eco_scan_enable_pins [$inst findITerm SCE]
 }
 
 # CHANGED PINS OF THE LAYOUT'S CELLS
@@ -400,8 +475,8 @@ foreach pin [dict get $plan patch_pins] {
 }
 
 # CLOCK GATES
-# A rewired enable keeps the gate and its tree. A new gate hangs on the nearest net of the clock tree
-# with room, and takes its test enable from the nearest gate of the layout.
+# A rewired enable keeps the gate and its tree. A new gate takes its test enable from the nearest gate
+# of the layout.
 set layout_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [dict exists $all_start [$inst getName]]} {
@@ -417,82 +492,6 @@ foreach entry [dict get $plan gate_enables] {
   touch $net
 }
 
-proc clock_nets_below {net} {
-  # Nets of a clock tree under a net, through buffers, without entering gates
-  return [buffered_copies $net]
-}
-
-# A leaf net of a tree drives register or gate clock pins
-proc is_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Sinks join the nearest leaf nets of the tree that have room. Where none has room for them, a new
-# buffer on the input net of the nearest leaf buffer, placed at that net's driver, takes up to eight
-# of them. The tree's root and inner nets take no sink and no long wire, so its other registers keep
-# their clock.
-set clock_buffer_count 0
-proc hang_on_tree {tree_nets sinks} {
-  global clock_buffer_count prefix fanout_limit
-  set leaves {}
-  set parents {}
-  foreach net $tree_nets {
-    if {[is_leaf $net]} {
-      lappend leaves $net
-      set driver [driver_of $net]
-      if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        lappend parents [list $net [[[$driver getInst] findITerm A] getNet] [[[$driver getInst] getMaster] getName]]
-      }
-    }
-  }
-  set waiting $sinks
-  while {[llength $waiting]} {
-    set sink [lindex $waiting 0]
-    set at [centre [$sink getInst]]
-    set net [nearest_net $leaves $at 1]
-    if {$net ne "NULL" && [distance [net_place $net] $at] < 200000} {
-      $sink connect $net
-      touch $net
-      set waiting [lrange $waiting 1 end]
-      continue
-    }
-    set best ""
-    set best_distance 0
-    foreach parent $parents {
-      lassign $parent leaf upper master
-      if {[load_count $upper] >= $fanout_limit} {
-        continue
-      }
-      set d [distance [net_place $leaf] $at]
-      if {$best eq "" || $d < $best_distance} {
-        set best $parent
-        set best_distance $d
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 938 "eco: no clock net with room for [[$sink getInst] getName]"
-    }
-    lassign $best leaf upper master
-    incr clock_buffer_count
-    set buffer [new_instance $master "${prefix}_clkbuf_$clock_buffer_count" [net_place $upper]]
-    [$buffer findITerm A] connect $upper
-    touch $upper
-    set out [new_net "${prefix}_clknet_$clock_buffer_count"]
-    [$buffer findITerm X] connect $out
-    touch $out
-    foreach sink [lrange $waiting 0 [expr {$fanout_limit - 1}]] {
-      $sink connect $out
-    }
-    set waiting [lrange $waiting $fanout_limit end]
-  }
-}
-
-set clock_tree [clock_nets_below [[$block findBTerm clk] getNet]]
 set gate_insts [dict create]
 foreach entry [dict get $plan new_gates] {
   set name [dict get $entry name]
@@ -517,10 +516,9 @@ foreach entry [dict get $plan new_gates] {
   set out [new_net "${name}_gclk"]
   [$gate findITerm GCLK] connect $out
   touch $out
-  hang_on_tree $clock_tree [list [$gate findITerm CLK]]
 }
 
-# Registers that change clock: grouped by their gate, then hung on its tree
+# Registers that change clock, grouped by their gate; they are hung on the clock once placed
 set by_gate [dict create]
 foreach action [dict get $plan clock_actions] {
   set base [dict get $action register]
@@ -536,26 +534,8 @@ foreach action [dict get $plan clock_actions] {
   }
   dict lappend by_gate [dict get $action gate] [$inst findITerm CLK]
 }
-dict for {gate sinks} $by_gate {
-  if {$gate eq "null"} {
-    # The free clock: the leaves of the clock port's tree
-    set tree $clock_tree
-  } elseif {[dict exists $gate_insts $gate]} {
-    # A new gate drives its registers directly, as the resynthesized netlist groups them
-    if {[llength $sinks] > $fanout_limit} {
-      utl::error FLW 942 "eco: new gate $gate has [llength $sinks] registers"
-    }
-    set net [[[dict get $gate_insts $gate] findITerm GCLK] getNet]
-    foreach sink $sinks {
-      $sink connect $net
-    }
-    touch $net
-    continue
-  } else {
-    set tree [clock_nets_below [[[start_instance $gate] findITerm GCLK] getNet]]
-  }
-  hang_on_tree $tree $sinks
-}
+set ::eco_new_gates $gate_insts
+set ::eco_clock_sinks $by_gate
 
 # SCAN
 # New flops join the chain of the nearest flop of the main clock, right after it, in a path that
@@ -646,8 +626,8 @@ if {[dict size $new_registers]} {
 }
 
 # DEAD LOGIC
-# Cells of the layout whose outputs no longer reach a load go, repeatedly; registers, macros and
-# physical cells stay
+# Cells of the start layout whose outputs no longer reach a load go, repeatedly; registers, macros
+# and physical cells stay
 set removed {}
 set again 1
 while {$again} {
@@ -658,6 +638,9 @@ while {$again} {
       continue
     }
     set name [$master getName]
+    if {![dict exists $all_start [$inst getName]]} {
+      continue
+    }
     if {[string match sg13g2_sdf* $name] || [string match sg13g2_dfr* $name] || [string match sg13g2_fill* $name]
         || [string match sg13g2_antenna* $name] || [string match sg13g2_dll* $name] || [$inst isDoNotTouch]} {
       continue

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-RTL = ROOT / "rtl"
+# The RTL under proof, release 1.0's unless NUC_PROOF_RTL names the patched copy of an ECO
+RTL = Path(os.environ.get("NUC_PROOF_RTL", ROOT / "rtl")).resolve()
 BOXES = ROOT / "tests" / "proofs" / "sram_boxes.sv"
 
 # Yosys steps from SystemVerilog to an AIGER file, registers starting at zero

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -7,7 +8,7 @@ import time
 from pathlib import Path
 
 PROOFS = Path(__file__).resolve().parent
-RTL = PROOFS.parents[1] / "rtl"
+RTL = Path(os.environ.get("NUC_PROOF_RTL", PROOFS.parents[1] / "rtl")).resolve()
 HARNESS = PROOFS / "read_width.sv"
 
 # READ FIFO CUT
