@@ -59,12 +59,37 @@ a deliberately broken input, listed below.
      - Static drop under four ways of feeding the TopMetal1 pins
      - None, figures only
      - Not applicable (figures for the integration notes)
+   * - ECO patch plan
+     - ``eco-plan`` (in ``eco-layout``)
+     - Endpoints whose function differs between the routed layout's netlist
+       and the resynthesized one, and the cells to copy
+     - Proved afterwards by ``eco-equivalence``
+     - A plan built from the synthesized netlist, whose reused net made the
+       ECO netlist differ from the RTL at 499 points (caught by the proof)
+   * - ECO except list
+     - ``eco-except``
+     - The names under ``[frozen] except`` of configuration ``nuc_eco1``
+       against the cells that the ECO removed
+     - Equal lists
+     - The configuration with one name changed
    * - Mutant proofs
      - ``mutant-proofs``, ``mutant-proofs-quick``
      - Equivalence of surviving mutants with the RTL, each on the smallest
        unit that holds it
      - Proved, and every control rejected
      - The control change beside each part (see below)
+
+ECO checks
+----------
+
+Release 1.1 gets the same checks as release 1.0 on its own files, through
+targets of ``eco/eco.mk`` that give the shared rules other inputs:
+``eco-equivalence`` (the ECO netlist against the patched RTL, with scan and
+test mode held off), ``eco-fanout``, ``eco-scan-shift`` (with the chain
+lengths that the ECO stage traces from each input port to its output port),
+``eco-tm2-spacing``, ``eco-reset-x`` (the patched RTL) and ``eco-views``.
+The ECO notes describe the patch plan; its result is only trusted once
+``eco-equivalence`` has proved the layout's netlist equal to the RTL.
 
 Mutant proofs
 -------------

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the plan and the
 specification, and the test or run that covers it. Rows R1 to R11 come from
 the first review of the plan. Rows S1 to S3 come from a second reading of the
-plan and the requirements.
+plan and the requirements. Rows E1 to E5 come from reading ECO 1, the bounded
+write stream, before it was designed.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,55 @@ plan and the requirements.
        ``GEOMETRY``, gets no commit beat, and the read side drops its
        remaining beats up to the next start beat.
      - bench run ``test=dma_faults``: a truncated frame, then a clean one.
+   * - E1
+     - The write FIFO is full at a frame's start beat. The beat is lost and
+       the rest of the frame is offered without a ``tuser[0]`` beat, so the
+       DMA writes it from wherever its pointer stands.
+     - serious
+     - A lost start beat closes the frame: no later beat of it is offered,
+       and ``WR_OVERFLOW`` is set for the lost beat.
+     - bench run ``test=dma_faults``: backpressure from a clean frame's last
+       16 beats into the next frame (start beat lost, nothing offered), and
+       from the last 15 (start beat taken).
+   * - E2
+     - The bounds are read from the registers when the rows reach ``u_out``.
+       A write to ``EXP_WIDTH`` or ``EXP_HEIGHT`` while a frame's last rows
+       are in the pipeline, or at the next frame's start, cuts a clean frame.
+     - serious
+     - ``u_out`` takes ``u_pix_in``'s shadow one clock after each frame start
+       and keeps it with a count of waiting frames. A frame whose bounds were
+       overwritten offers no beat, which only a frame far outside the input
+       timing limits can meet.
+     - bench run ``test=dma_faults``: 41 writes swept from the end of a clean
+       frame's input to 4 clocks after the next start, at the minimum
+       vertical blanking with small frames, each clean frame checked beat for
+       beat; a one-line frame followed 7 line periods later.
+   * - E3
+     - Synthesis turned the FIFO's and other enables into clock gates. An ECO
+       that copies only the changed registers' data cones leaves the old
+       enables on those gates, so the registers differ from the new netlist.
+     - serious
+     - The patch judges each register by its data and its clock enable
+       together, rewires the enables of gates whose registers all change
+       (112), and gives new registers the gates of the new netlist with the
+       test enable joined as the others.
+     - run eco-1: ``make eco-equivalence`` proves the ECO netlist equal to
+       the patched RTL; sign-off's equiv check of ``nuc_eco1`` (signoff-5).
+   * - E4
+     - The new logic reads ``u_pix_in``'s shadow 4.8 mm away and the patch
+       sits among release 1.0's cells. Placed without repair, it misses setup
+       by 10.2 ns and hold by 0.76 ns (placement estimate).
+     - serious
+     - The ECO stage repairs slew, capacitance and fanout, then setup and
+       hold at both corners in both modes, on the patch's own nets.
+     - run eco-1 (before and after repair, and the extracted timing of the
+       routed ECO); sign-off's slack and electrical checks of ``nuc_eco1``.
+   * - E5
+     - A row cut at ``EXP_WIDTH`` must end on a ``tlast`` beat, but that beat
+       can be lost to a full FIFO or cleared by ``rst_n``.
+     - minor
+     - The rule holds for every beat that leaves. A lost ``tlast`` beat is an
+       overflow and the frame does not commit; ``rst_n`` clears the FIFO.
+     - bench run ``test=limits``: backpressure across a cut row; run
+       ``test=resets``: ``rst_n`` while a cut row's last beats, its ``tlast``
+       beat among them, wait in the FIFO.

@@ -16,6 +16,14 @@ of the finish step. ``make views-update`` copies the LEF, both Liberty files
 and the pin list into ``views/`` once the views check has passed, and
 sign-off's ``rebuilt`` check holds the committed copies to the rebuilt ones.
 
+Release 1.1 (ECO 1, *ECO 1: bounded write stream*) has the same files under
+the same names, written from the ECO's routed layout by ``make eco-views``
+into ``build/eco1/views``; ``make eco-views-update`` commits its LEF,
+Liberty files and pin list under ``views/eco1/``. The ECO keeps release
+1.0's outline, pins and pin order, so the two LEFs and pin lists differ only
+in the obstruction shapes near the patch, and the Liberty files in their
+arc values.
+
 .. list-table::
    :header-rows: 1
 

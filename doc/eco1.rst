@@ -1,0 +1,164 @@
+ECO 1: bounded write stream
+===========================
+
+ECO 1 makes the write stream keep every frame within the ``EXP_WIDTH`` and
+``EXP_HEIGHT`` that the frame's geometry check used, as the specification's
+Write stream section defines it. A DMA then needs no guard of its own buffer.
+The change is made on release 1.0's routed layout, and the result is
+release 1.1. Release 1.0's RTL, bench and flow scripts are not touched, so
+``make`` still rebuilds release 1.0 exactly.
+
+Change
+------
+
+The RTL and bench changes are patches (``eco/rtl.patch``, ``eco/tb.patch``)
+that make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``.
+Configuration ``nuc_eco1`` names that copy.
+
+* ``u_pix_in`` gives its shadow of ``EXP_WIDTH`` (less one) and
+  ``EXP_HEIGHT`` to ``u_out``. Its logic is unchanged.
+* ``u_out`` takes the shadow into ``next_width_last`` and ``next_height``
+  in the clock after each frame start (``pix_sof``) and counts in
+  ``waiting`` the frames whose bounds it holds and whose first pixel has not
+  reached it. At a frame's first pixel it loads ``width_last`` and
+  ``height``, and offers a beat only for ``x < W_b`` in a row below
+  ``H_b``, which ``rows`` (cleared at each frame's last pixel) and
+  ``row_open`` decide. ``frame_open`` closes the frame after a lost start
+  beat, ``cut`` withholds the commit after a beat left out, and the beat of
+  ``x = W_b - 1`` carries ``tlast``. The push into the write FIFO, the
+  overflow event and the commit take the new beat condition.
+* Stage 3's ``out_sol``, which release 1.0's synthesis dropped for want of a
+  reader, is read again by ``u_out``.
+* ``ID`` reads 0x4E55_4302.
+
+Row 0 and ``x = 0`` lie within any bounds, so at a frame's first pixel only
+a height of zero and a width of one need the waiting bounds. The rest of the
+frame compares with the bounds taken at its first pixel. A first draft took
+the waiting bounds through a multiplexer on every bit, which gave stage 3's
+``out_sof`` 73 loads on the routed netlist against the limit of 32; the
+present form leaves it 26 (``make eco-fanout``).
+
+ECO stage
+---------
+
+``make eco-layout`` runs it on a copy of release 1.0's routed database
+(``build/flow/6_final.odb``).
+
+1. Synthesis of the patched RTL with release 1.0's script and constraints.
+2. ``scripts/eco_patch.py`` compares the new netlist with the routed
+   layout's own netlist, endpoint by endpoint: each register input, macro
+   input and output port, traced through buffers to registers, macros,
+   ports and constants. A register is judged by the value it takes at a
+   clock edge, its data together with its clock gate's enable, so a change
+   that synthesis moved between a data multiplexer and a clock gate is
+   seen. Functions are compared on 16,384 random patterns and, where those
+   cannot tell two functions apart, on every pattern of up to 20 inputs.
+   The routed netlist is the reference because repair restructured logic
+   under synthesis net names: with the synthesized netlist as reference, a
+   reused net made the ECO netlist differ from the RTL at 499 points.
+3. The plan copies the changed cones and takes every signal that the layout
+   already carries from the layout, at the buffered copy nearest to its new
+   load. A register whose clock enable changed keeps its clock gate when all
+   of that gate's registers change together (112 gates are rewired), else it
+   goes to a gate of the layout with the same enable or to a new gate. New
+   gates (12) take their test enable from the nearest gate of the layout and
+   hang on a leaf net of the clock tree with room. Registers join leaf nets
+   with room below their gate; where none has room within 200 um, a new
+   buffer on the leaf buffer's input net, placed at that net's driver, takes
+   them, so no other register's clock changes.
+4. New flops are scan flops, stitched into chain 1 after
+   ``u_out.u_fifo.entry[6][2]``, nearest first.
+5. Cells that lost every load are removed, repeatedly (243).
+6. With the fill cells out and every start cell locked, the new cells are
+   legalized next to their logic, then the spare cells (below).
+7. Repair: start cells and untouched nets are held, so only the patch is
+   buffered and sized. Slew, capacitance and fanout, then setup with a
+   margin of 0.1 ns and hold with 0.1 ns, both modes and corners loaded.
+8. Nets whose pins changed lose their wires, the global router routes them
+   incrementally, the detailed router repairs the rest, antennas are
+   repaired, the rows are filled again and the chains are traced into the
+   report that the scan shift test reads. The flow's finishing steps then
+   write the database, the DEF and the GDS.
+
+The router did each step itself, its ECO use included, so no open tool
+stands in for any step.
+
+Figures
+-------
+
+From run eco-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - changed endpoints
+     - 211
+   * - new registers (scan flops)
+     - 79
+   * - copied logic cells (in the final layout)
+     - 424
+   * - clock gates rewired / added
+     - 112 / 12
+   * - clock buffers added
+     - 3
+   * - repair and hold buffers added
+     - 515 and 52
+   * - spare cells and their ties
+     - 780 and 780
+   * - cells added in all / removed / resized / moved
+     - 2,645 / 243 / 0 / 0
+   * - nets rerouted (ECO stage, sign-off's count)
+     - 2,191 and the figure of run signoff-5
+
+Spare cells
+-----------
+
+The patch needed mostly small inverting gates (inv, a22oi, nand2, nor2,
+a21oi, o21ai), a few multiplexing and compare cells, buffers for long nets
+and scan flops. A group of 13 spares follows that mix: two each of
+``nand2_1``, ``nor2_1`` and ``inv_1``, one each of ``a21oi_1``,
+``o21ai_1``, ``a22oi_1``, ``xnor2_1``, ``mux2_1`` and ``buf_4``, and one
+``sdfrbpq_1``. The groups stand on a grid of 20 columns and 3 rows over the
+core, about 250 um by 410 um, so every unit region holds groups in
+proportion to its area, and no cell is more than about 330 um from a group.
+Sixty groups give 780 spares,
+about 1.5 times the 522 cells of logic, flops and gates that this patch
+needed. Each spare's inputs take a tie-low cell of its own and its outputs
+stay open. The logic spares and the ties are held from repair and removal;
+the spare flops are left free, since a held flop stops the clock tree
+builder.
+
+Cells added, the estimate
+-------------------------
+
+Configuration ``nuc_eco1`` allows at most 2,700 added cells: the patch
+(about 530 cells of logic, flops, gates, ties and clock buffers), at most
+one repair or hold buffer for each of them (530), and the 1,560 spares and
+ties. Run eco-1 added 2,645, and moved none of release 1.0's cells
+(``cells_moved`` at most 0).
+
+Excepted names
+--------------
+
+``[frozen]`` keeps ports, pins, pin order, outline and the place of every
+start cell. Its ``except`` list holds the 243 cells of release 1.0 that the
+patch left without a load, so that the placement item counts their removal.
+Each is a gate or buffer of the old cones of ``u_out`` (the FIFO enables,
+the overflow and commit logic, and bits 0 and 1 of the read data), and the
+reason for each is the same: swept as dead logic. The list in the
+configuration is generated by ``make eco-layout`` and equals the
+difference of the two DEFs (``build/eco1/removed.txt``).
+
+Checks
+------
+
+* ``make eco-equivalence``: the ECO netlist against the patched RTL, with
+  scan held off (proved, exit 0).
+* ``make eco-scan-shift``: every chain of the ECO layout shifts its pattern
+  through; chain 1 now has 1,014 flops.
+* ``make eco-fanout``, ``make eco-tm2-spacing``, ``make eco-reset-x``, and
+  the views check of ``make eco-views``.
+* Configuration ``nuc_eco1`` in ``make signoff``, with its own bench,
+  mutant draw and coverage on the patched RTL.

@@ -1,0 +1,74 @@
+Dugite-NUC release 1.1
+======================
+
+Release 1.1 is release 1.0's routed layout with ECO 1, which bounds the write
+stream to each frame's ``EXP_WIDTH`` and ``EXP_HEIGHT`` (the specification's
+Write stream section; *ECO 1: bounded write stream*). It is built from a
+clean checkout of the release commit with ``make signoff``, which rebuilds
+release 1.0 first and then the ECO on its routed database.
+
+What changed from release 1.0
+-----------------------------
+
+* The write stream offers no beat beyond a frame's bounds, ends a cut row
+  with ``tlast``, offers nothing after a lost start beat and never commits a
+  frame with a beat left out. ``ID`` reads 0x4E55_4302. A frame that keeps
+  the input timing limits is unchanged beat for beat and pixel for pixel.
+* The DMA needs no guard of its own buffer (integration notes, DMA
+  contract).
+* The layout keeps release 1.0's outline, pins, pin order and the place of
+  every one of its cells. The ECO added 79 scan flops to chain 1 and 780
+  spare cells over the core, and removed 241 cells left without a load.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - file
+     - make target
+   * - layout, merged and filled
+     - ``build/eco1/views/nuc.gds``
+     - ``eco-views`` (from ``eco-layout``)
+   * - LEF abstract
+     - ``build/eco1/views/nuc.lef``, committed as ``views/eco1/nuc.lef``
+     - ``eco-views``
+   * - Liberty, slow and fast corners
+     - ``build/eco1/views/nuc_slow_1p08V_125C.lib``,
+       ``build/eco1/views/nuc_fast_1p32V_m40C.lib``, committed under
+       ``views/eco1/``
+     - ``eco-views``
+   * - routed netlist, without and with physical-only cells
+     - ``build/eco1/views/nuc.v``, ``build/eco1/views/nuc_physical.v``
+     - ``eco-views``
+   * - SPEF of each corner, SDC of each mode
+     - ``build/eco1/views/``
+     - ``eco-views``
+   * - pin order
+     - ``views/eco1/nuc_pins.csv`` (equal to release 1.0's)
+     - ``eco-views``
+   * - sign-off report
+     - ``build/signoff/nuc_eco1/report.json``
+     - ``signoff``
+
+What was rerun
+--------------
+
+Everything that reads the changed RTL or the new layout: lint, the bench on
+the patched RTL with its new write-bound cases, the mutant draw and coverage
+on the patched RTL, the mutant proofs on the patched copy, synthesis of the
+patched RTL, the ECO stage, the equivalence proof of the ECO netlist against
+the patched RTL, fanout, scan shift through all 16 chains, the four-state
+reset bench, TopMetal2 spacing, the views and their check, and the whole
+sign-off of configuration ``nuc_eco1`` (run signoff-5). Release 1.0 was
+rebuilt in the same run and signed off again with configuration ``nuc``.
+
+Verdict
+-------
+
+Run signoff-5 gives both verdicts; the README and the integration notes'
+Open items list what stays open. Release 1.1 opens no item that release 1.0
+does not: its one open item is the same mutant figure, with the same six
+survivors, as a ``tool:`` row of its own in ``signoff/pending``.
