@@ -171,7 +171,7 @@ write stream, before it was designed.
    * - E4
      - The new logic reads ``u_pix_in``'s shadow 4.8 mm away and the patch
        sits among release 1.0's cells. Placed without repair, it misses setup
-       by 10.2 ns and hold by 0.76 ns (placement estimate).
+       by about 10 ns (placement estimate, run eco-1).
      - serious
      - The ECO stage repairs slew, capacitance and fanout, then setup and
        hold at both corners in both modes, on the patch's own nets.

@@ -60,25 +60,37 @@ ECO stage
    already carries from the layout, at the buffered copy nearest to its new
    load. A register whose clock enable changed keeps its clock gate when all
    of that gate's registers change together (112 gates are rewired), else it
-   goes to a gate of the layout with the same enable or to a new gate. New
-   gates (12) take their test enable from the nearest gate of the layout and
-   hang on a leaf net of the clock tree with room. Registers join leaf nets
-   with room below their gate; where none has room within 200 um, a new
-   buffer on the leaf buffer's input net, placed at that net's driver, takes
-   them, so no other register's clock changes.
-4. New flops are scan flops, stitched into chain 1 after
-   ``u_out.u_fifo.entry[6][2]``, nearest first.
-5. Cells that lost every load are removed, repeatedly (243).
-6. With the fill cells out and every start cell locked, the new cells are
-   legalized next to their logic, then the spare cells (below).
-7. Repair: start cells and untouched nets are held, so only the patch is
+   goes to a gate of the layout with the same enable or to a new gate (12).
+   New gates take their test enable from the nearest gate of the layout.
+   New names keep the database's escaped form, with a backslash before each
+   bracket, so the DEF and the parasitics name them alike.
+4. New flops are scan flops, stitched into chain 2 after
+   ``u_out.u_fifo.entry[8][28]``, nearest first.
+5. Cells of release 1.0 that lost every load are removed, repeatedly (241).
+6. With the fill cells out and every start cell locked, new registers start
+   at the centre of their unit's registers, the copied logic settles between
+   them and the signals it reads, and the legalizer gives each a free site.
+7. Clocks are hooked up once the cells have legal places. Each group of up
+   to eight clock pins gets a buffer of its own at its centre, beside the
+   tree's leaf buffers on the net that feeds the nearest of them, so it sits
+   as deep in the tree as the registers around it and no wire of the tree
+   grows long. A new gate, and the one copy of a layout gate that registers
+   far from its tree needed, stands at its registers' centre, drives such
+   buffers and takes its own clock from a leaf net with room nearby (22
+   clock buffers). The scan enables of the new flops get a small tree of
+   their own (2 taps and 11 buffers), since repair leaves the constant scan
+   enable alone and its nets already drive eight loads each.
+8. The spare cells (below) are placed.
+9. Repair: start cells and untouched nets are held, so only the patch is
    buffered and sized. Slew, capacitance and fanout, then setup with a
    margin of 0.1 ns and hold with 0.1 ns, both modes and corners loaded.
-8. Nets whose pins changed lose their wires, the global router routes them
-   incrementally, the detailed router repairs the rest, antennas are
-   repaired, the rows are filled again and the chains are traced into the
-   report that the scan shift test reads. The flow's finishing steps then
-   write the database, the DEF and the GDS.
+10. Nets whose pins changed lose their wires, the global router routes them
+    incrementally, the detailed router repairs the rest and antennas are
+    repaired. A second hold round then runs on the extracted wires with a
+    margin of 0.05 ns, and its buffers are routed the same way.
+11. The rows are filled again and the chains are traced into the report that
+    the scan shift test reads. The flow's finishing steps write the
+    database, the DEF and the GDS.
 
 The router did each step itself, its ECO use included, so no open tool
 stands in for any step.
@@ -97,20 +109,18 @@ From run eco-1.
      - 211
    * - new registers (scan flops)
      - 79
-   * - copied logic cells (in the final layout)
-     - 424
-   * - clock gates rewired / added
-     - 112 / 12
-   * - clock buffers added
-     - 3
-   * - repair and hold buffers added
-     - 515 and 52
+   * - copied logic cells
+     - 431
+   * - clock gates rewired / new / copied
+     - 112 / 12 / 1
+   * - clock buffers, scan-enable buffers
+     - 22, 13
+   * - repair and hold buffers
+     - 168 and 11
    * - spare cells and their ties
      - 780 and 780
-   * - cells added in all / removed / resized / moved
-     - 2,645 / 243 / 0 / 0
-   * - nets rerouted (ECO stage, sign-off's count)
-     - 2,191 and the figure of run signoff-5
+   * - cells added / removed / resized / moved
+     - 2,297 / 241 / 0 / 0
 
 Spare cells
 -----------
@@ -124,7 +134,7 @@ and scan flops. A group of 13 spares follows that mix: two each of
 core, about 250 um by 410 um, so every unit region holds groups in
 proportion to its area, and no cell is more than about 330 um from a group.
 Sixty groups give 780 spares,
-about 1.5 times the 522 cells of logic, flops and gates that this patch
+about 1.5 times the 523 cells of logic, flops and gates that this patch
 needed. Each spare's inputs take a tie-low cell of its own and its outputs
 stay open. The logic spares and the ties are held from repair and removal;
 the spare flops are left free, since a held flop stops the clock tree
@@ -134,22 +144,22 @@ Cells added, the estimate
 -------------------------
 
 Configuration ``nuc_eco1`` allows at most 2,700 added cells: the patch
-(about 530 cells of logic, flops, gates, ties and clock buffers), at most
-one repair or hold buffer for each of them (530), and the 1,560 spares and
-ties. Run eco-1 added 2,645, and moved none of release 1.0's cells
-(``cells_moved`` at most 0).
+(about 560 cells of logic, flops, gates and the buffers of their clocks and
+scan enables), at most one repair or hold buffer for each of them (560), and
+the 1,560 spares and ties. Run eco-1 added 2,297, and moved none of release
+1.0's cells (``cells_moved`` at most 0).
 
 Excepted names
 --------------
 
 ``[frozen]`` keeps ports, pins, pin order, outline and the place of every
-start cell. Its ``except`` list holds the 243 cells of release 1.0 that the
+start cell. Its ``except`` list holds the 241 cells of release 1.0 that the
 patch left without a load, so that the placement item counts their removal.
 Each is a gate or buffer of the old cones of ``u_out`` (the FIFO enables,
 the overflow and commit logic, and bits 0 and 1 of the read data), and the
 reason for each is the same: swept as dead logic. The list in the
-configuration is generated by ``make eco-layout`` and equals the
-difference of the two DEFs (``build/eco1/removed.txt``).
+configuration is the difference of the two DEFs, which ``make eco-except``
+writes to ``build/eco1/removed.txt`` and holds the configuration to.
 
 Checks
 ------
@@ -157,7 +167,10 @@ Checks
 * ``make eco-equivalence``: the ECO netlist against the patched RTL, with
   scan held off (proved, exit 0).
 * ``make eco-scan-shift``: every chain of the ECO layout shifts its pattern
-  through; chain 1 now has 1,014 flops.
+  through; chain 2 now has 1,013 flops.
+* ``make eco-except``: the configuration's except list against the removed
+  cells.
+* ``make eco-mutant-proofs``: the mutant proofs on the patched RTL.
 * ``make eco-fanout``, ``make eco-tm2-spacing``, ``make eco-reset-x``, and
   the views check of ``make eco-views``.
 * Configuration ``nuc_eco1`` in ``make signoff``, with its own bench,

@@ -17,7 +17,7 @@ What changed from release 1.0
 * The DMA needs no guard of its own buffer (integration notes, DMA
   contract).
 * The layout keeps release 1.0's outline, pins, pin order and the place of
-  every one of its cells. The ECO added 79 scan flops to chain 1 and 780
+  every one of its cells. The ECO added 79 scan flops to chain 2 and 780
   spare cells over the core, and removed 241 cells left without a load.
 
 Deliverables
