@@ -151,9 +151,13 @@ SIGNOFF_FLAGS ?=
 # Release 1.0 first, then ECO 1 on its routed layout (release 1.1), each with its own configuration
 ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views
 
+# The two sign-off runs go side by side, each with its own cores and log; the last lines of both follow
 signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1; eco=$$?; \
+	wait $$!; nuc=$$?; \
+	grep -a -v '^        note' build/signoff-nuc.log | tail -n 40; grep -a -v '^        note' build/signoff-nuc_eco1.log | tail -n 40; \
+	test $$nuc -eq 0 && test $$eco -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early
