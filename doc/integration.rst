@@ -272,8 +272,12 @@ write beats and the frame does not commit.
 Open items
 ----------
 
-The block is not signed off. ``make signoff`` ends ``SIGNOFF OPEN`` and the
-release run ``SIGNOFF FAIL`` (run signoff-3), both on the one item below.
+The block is not signed off, in either release. ``make signoff`` ends
+``SIGNOFF OPEN`` for release 1.0 (runs signoff-3 and signoff-5) and for
+release 1.1 (run signoff-5), and a release run ``SIGNOFF FAIL``, each on the
+one mutant item below. Release 1.1's draw over the modules that ECO 1 leaves
+unchanged is release 1.0's, with the same figures and survivors, and
+``make eco-mutant-proofs`` runs the same proofs on its patched RTL.
 
 * Mutants: the benches catch 24 of 30 mutants drawn over all modules against
   a bar of 26 (19 of 20 in control logic against 14). No test within the

@@ -23,4 +23,8 @@ drc-ex-1   extra DRC rules      n/a       n/a       n/a        n/a       0      
 mutants-2  bench, mutants,      n/a       n/a       n/a        n/a       n/a    RTL; 24 of 30 all, 19 of 20 control;
            proofs                                                                 survivors 2 and 16 proved equal
 signoff-4  whole sign-off       +1.163    0.00      +0.065     1         0      1.656 cells, 2.392 SRAM
+eco-1      ECO 1, routed, GDS   +1.051    0.00      +0.074     n/a       0      release 1.0's layout plus 2,297
+                                                                                 cells, 241 removed, none moved
+signoff-5  clean checkout,      +1.163    0.00      +0.065     1         0      release 1.0
+           both releases        +0.994    0.00      +0.067     n/a       0      release 1.1 (ECO 1), 1.682 cells
 =========  ===================  ========  ========  =========  ========  =====  ====================================

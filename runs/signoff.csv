@@ -16,3 +16,20 @@ nuc,setup_slack_ns,1.16313
 nuc,synth_cells,70602
 nuc,timed_endpoints,70383
 nuc,wire_length_um,4.43325e+06
+nuc_eco1,bench_clocks_per_1000_pixels,1000
+nuc_eco1,bench_latency_clocks,5297
+nuc_eco1,bench_line_period_clocks,1296
+nuc_eco1,cell_area_um2,1.68146e+06
+nuc_eco1,core_area_um2,6.21966e+06
+nuc_eco1,die_area_um2,6.35915e+06
+nuc_eco1,excepted_endpoints,142
+nuc_eco1,exceptions,11
+nuc_eco1,hold_slack_ns,0.06729
+nuc_eco1,latency_over_five_lines_clocks,-1183
+nuc_eco1,max_delays_ns,9
+nuc_eco1,period_ns,9
+nuc_eco1,power_mw,144.491
+nuc_eco1,setup_slack_ns,0.99416
+nuc_eco1,synth_cells,70892
+nuc_eco1,timed_endpoints,70804
+nuc_eco1,wire_length_um,4.66168e+06
