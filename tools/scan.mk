@@ -23,7 +23,7 @@ SCAN_TWOSTATE_RUN = $(SCAN_BINARY) +verilator+rand+reset+2 +verilator+seed+$(SCA
 scan-netlist-source:
 
 # The netlist keeps its date while the DEF gives the same one, so the bench is not rebuilt
-$(SCAN_DIR)/nuc_scan.v: scan-netlist-source | build
+$(SCAN_DIR)/nuc_scan.v: $(SCAN_DEF) scan-netlist-source | build
 	mkdir -p $(SCAN_DIR)
 	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/nuc_scan.new.v \
 		$(SCAN_NETLIST_SHELL) -no_init -threads 3 -exit scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
