@@ -79,13 +79,19 @@ include scripts/views.mk
 include eco/eco.mk
 include tools/eco.mk
 
+# Files that a stage writes beside its database, which later rules read
+$(LAYOUT_DIR)/3_scan_chains.rpt: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/5_route.sdc: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
 # ROUTED DESIGN
 # The routed netlist against the RTL, with scan held off, and the stage registers' fanout
 equivalence-final: finish
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow/6_final.v EQ_NAME=final \
 		EQ_CONSTANTS='{scan_en: 0, test_mode: 0}'
 
-fanout-routed: finish
+# The synthesized netlist's check writes the same report, so it runs first
+fanout-routed: finish fanout
 	$(MAKE) --no-print-directory fanout FANOUT_NETLIST=build/layout/nuc.def
 
 # Constraints, macros, supplies, wiring, router rules and slack of the routed design, by the sign-off
@@ -98,10 +104,8 @@ layout-checks: finish
 scan-shift-routed: finish
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=build/layout/nuc.def
 
-tm2-spacing: finish
-
 # Insertion delay and skew of the routed tree, on the parasitics that the views extract
-clock-tree-routed: views
+clock-tree-routed: $(VIEWS_DIR)/nuc_$(SLOW_CORNER).spef $(VIEWS_DIR)/nuc_$(FAST_CORNER).spef
 	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_SPEF_SLOW=$(VIEWS_DIR)/nuc_$(SLOW_CORNER).spef \
 		CLOCK_TREE_SPEF_FAST=$(VIEWS_DIR)/nuc_$(FAST_CORNER).spef
 
@@ -149,7 +153,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 first, then ECO 1 on its routed layout (release 1.1), each with its own configuration
-ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views
+ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views eco-longtest eco-clock-tree
 
 # The two sign-off runs go side by side, each with its own cores and log; the last lines of both follow
 signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)

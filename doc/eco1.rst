@@ -173,5 +173,198 @@ Checks
 * ``make eco-mutant-proofs``: the mutant proofs on the patched RTL.
 * ``make eco-fanout``, ``make eco-tm2-spacing``, ``make eco-reset-x``, and
   the views check of ``make eco-views``.
+* ``make eco-longtest``: release 1.0's long test of three full frames on the
+  patched RTL and bench (below).
+* ``make eco-clock-tree``: the clock-tree report on the ECO layout with the
+  parasitics of its views (below). It has no limit of its own.
 * Configuration ``nuc_eco1`` in ``make signoff``, with its own bench,
   mutant draw and coverage on the patched RTL.
+
+Long test on the patched RTL
+----------------------------
+
+We ran the long test of release 1.0 on the patched RTL and bench of
+``build/eco1/src`` with ``make eco-longtest`` on the working tree (run
+longtest-eco1). It writes the model's vectors and builds the bench in
+``build/eco1/longtest``. The bench opens its vectors at the fixed path
+``build/longtest/``, so it runs in ``build/eco1/longtest/run``, where that
+path leads back to the ECO's own folder. The vectors are the same as release
+1.0's, and ``EXP_WIDTH`` and ``EXP_HEIGHT`` are set to the frame, so the
+write bounds of ECO 1 take no beat away.
+
+The test passed in 34 s of simulation, about one minute with the vectors
+and the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - checked
+     - result
+   * - frames
+     - 3 of 1280 x 1024 at T = 1,296 clocks, 240 blank lines, each reading
+       the offsets that the frame before committed
+   * - pixel out and write beats against the model
+     - 3,932,160 of each, no error
+   * - latency of every pixel and beat
+     - 5,297 = 4 x 1,296 + 113 clocks
+   * - commit beats
+     - 3
+   * - registers after each frame
+     - ``STAT_COUNT``, ``STAT_SUM``, ``FRAME_COUNT``, ``LAST_FRAME``,
+       ``LINE_PERIOD``, ``FRAME_SIZE`` and ``STATUS`` as the model gives
+
+::
+
+    long test: 3 frames of 1280 x 1024, T = 1296, 240 blank lines, L = 5297 clocks
+    checked 3 frames: 3932160 pixels, 3932160 write beats, 3 commits, latency 5297 = 4*1296 + 113 for every pixel and beat
+    LONG TEST PASS
+
+Its frames lie within the bounds, so it does not reach the cut rows and
+frames, which the bench cases of configuration ``nuc_eco1`` cover.
+
+Clock arrivals of the ECO registers
+-----------------------------------
+
+Sign-off's ``clock_skew_ns`` is 1.025 ns for release 1.1 against 0.219 ns
+for release 1.0 (run signoff-5). The project's clock-tree report on the ECO
+layout (``make eco-clock-tree`` on the working tree, run clock-tree-eco1)
+gives, midway between early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.0 (signoff-3)
+     - release 1.1 (clock-tree-eco1)
+   * - ``clk`` slow, registers
+     - 14,883, 1.620 to 1.839 ns, skew 0.219 ns
+     - 14,962, 1.343 to 2.367 ns (mean 1.687), skew 1.025 ns
+   * - ``clk`` fast, registers
+     - 14,883, 0.713 to 0.806 ns, skew 0.093 ns
+     - 14,962, 0.607 to 1.023 ns (mean 0.752), skew 0.415 ns
+
+The SRAM clock pins (0.869 to 1.200 ns at the slow corner) and ``pclk`` keep
+release 1.0's figures within 1 ps.
+
+Release 1.0's tree clocks its gates from the leaf buffers (``sg13g2_buf_8``,
+such as ``clkbuf_leaf_308_clk``), and each gate drives its registers through
+one buffer. Ungated registers get two buffers in place of the gate and its
+buffer, such as ``clkbuf_8_56__f_clk`` and ``clkbuf_leaf_687_clk`` (both
+``sg13g2_buf_4``), which clock the FIFO flags
+``u_out.u_fifo.occupied[10:8]``. ``flow/eco/clock.tcl`` connects a new
+gate's clock pin to the net with the nearest driver, within 100 um, among
+the nets that drive a pin named ``CLK`` and have fewer than eight loads.
+When there is none, it hangs a buffer of its own beside the nearest leaf
+buffer with room. A net that clocks registers counts the same as one that
+clocks gates. Near the new registers of ``u_out`` the nets with room were
+those of the ungated branch, so nine of the twelve new gates took their
+clock two buffer levels below the gates of the tree. Their registers have
+twelve cells between the clock port and their clock pin against ten for the
+tree's gated registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock path below the leaf buffer ``clkbuf_leaf_308_clk``
+     - slow
+     - fast
+   * - 29: ``height[9:5]``, ``next_height``, ``next_width_last``
+     - ``clkbuf_8_56__f_clk``, ``clkbuf_leaf_687_clk``, five new gates
+       (``eco1_clockgate__2``, ``__2045`` to ``__2048``), one ``buf_4`` each
+     - 2.238 to 2.367 ns
+     - 0.981 to 1.023 ns
+   * - 20: ``width_last[11:3]``, ``frame_open``, ``rows[11:6]``,
+       ``waiting``
+     - ``clkbuf_8_56__f_clk``, a ``buf_4`` of the ECO for each gate
+       (``eco1_clkbuf_11``, ``14``, ``18``, ``20``), four new gates
+       (``eco1_clockgate__4``, ``__5``, ``__2279``, ``__2281``), one
+       ``buf_4`` each
+     - 2.117 to 2.183 ns
+     - 0.933 to 0.955 ns
+   * - 3: ``u_fifo.occupied[10:8]``
+     - ``clkbuf_8_56__f_clk``, ``clkbuf_leaf_687_clk``, whose net went from
+       3 to 8 loads with the five gates above
+     - 1.876 ns (1.709 ns in release 1.0)
+     - 0.832 ns (0.764 ns)
+
+The other new gates (``eco1_clockgate__1``, ``__3``, ``__2280``) and the
+gate copy hang on nets that feed gates of the tree, and their registers
+arrive at 1.67 to 1.83 ns at the slow corner, within the tree's range.
+
+Stage 3's ``out_sol`` has no gate. Its buffer (``eco1_clkbuf_21``,
+``sg13g2_buf_8``, one load) hangs beside the leaf buffers on the output of
+``clkbuf_6_43__f_clk``, so its clock pin sits where the tree's gates take
+their clock. It arrives at 1.343 ns at the slow corner and 0.607 ns at the
+fast one. The tree puts its ungated registers two buffers lower, and the
+other stages' ``out_sol`` arrive at 1.62 to 1.70 ns.
+
+We timed the paths through these registers with openroad on
+``build/eco1/layout/nuc.def``, the two SPEF files of ``build/eco1/views``
+and ``constraints/nuc_func.sdc`` read after the parasitics with the tree
+marked as built, so that the port budgets count from the mean arrival as in
+sign-off (run clock-tree-eco1, ``report_checks`` and
+``find_timing_paths`` with ``-to`` and ``-from`` each group, functional mode
+only). The same session gives sign-off's worst figures of run signoff-5,
+setup +0.994 ns at the slow corner and hold +0.067 ns at the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - into the 52 late registers
+     - +1.768 ns
+     - +3.073 ns
+     - +0.309 ns
+     - +0.097 ns
+   * - out of the 52 late registers
+     - +2.496 ns
+     - +6.414 ns
+     - +0.438 ns
+     - +0.151 ns
+   * - into ``u_fifo.occupied[10:8]``
+     - +2.018 ns
+     - +3.126 ns
+     - +0.309 ns
+     - +0.097 ns
+   * - into ``u_fifo.occupied[10:8]``, release 1.0
+     - +1.879 ns
+     - +3.073 ns
+     - +0.443 ns
+     - +0.153 ns
+   * - into stage 3's ``out_sol``
+     - +6.639 ns
+     - +7.877 ns
+     - +1.079 ns
+     - +0.381 ns
+   * - out of stage 3's ``out_sol``
+     - +2.632 ns
+     - +6.501 ns
+     - +0.545 ns
+     - +0.166 ns
+
+The worst setup path into the late registers runs from ``m_axis_tready`` to
+``u_out.frame_open``, and the worst out of them from ``u_out.waiting[0]`` to
+the enable of a FIFO clock gate. The late capture clock costs hold margin.
+The worst hold paths run from ``u_out.u_fifo.entry[9][28]`` into the scan
+data input of ``u_out.u_fifo.occupied[10]`` (0.097 ns at the fast corner,
+against 0.153 ns into the same flags in release 1.0) and from
+``u_out.next_height[8]`` into ``u_out.height[8]`` (0.151 ns). Two sign-off
+items of run signoff-5 rest on these registers as well. The block's worst
+removal slack is 0.327 ns at the fast corner, on ``u_out.height[8]``. The
+port-register skew is 0.447 ns against the limit of 0.5 ns at the slow
+corner, on ``u_out.frame_open`` (0.046 ns in release 1.0). Every path keeps
+positive slack, so release 1.1 stays as released.
+
+Open items
+----------
+
+* The ECO stage's clock hookup must take a new gate's clock from a point of
+  the tree that keeps its registers at the tree's arrival before the stage
+  serves another ECO. In this tree that is a net that feeds the tree's own
+  clock gates, and for an ungated register a net at the depth of the tree's
+  ungated registers. Release 1.1 keeps its hookup and its skew of 1.025 ns.

@@ -180,10 +180,33 @@ spread over 0.87 to 1.20 ns at slow.
 In functional use the SoC must tie ``test_mode`` and ``scan_en`` low. In scan
 shift it must hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
 ``pclk`` in phase at 25 MHz. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0, 2, 5, 8, 10 and 13 have 934 flip-flops and the
-other ten 935. Chain 15 passes from the ``pclk`` flip-flops to the ``clk``
+``scan_out[i]``. Chain 15 passes from the ``pclk`` flip-flops to the ``clk``
 flip-flops through a lockup latch (``scan_lockup_15_0``), which adds no clock
-to its length.
+to its length. All chains shift together, so each pattern takes as many
+shift clocks as the longest chain has flip-flops, while the response of the
+pattern before is shifted out. Release 1.1 keeps the ECO's 79 new flip-flops
+on chain 2, which then sets the shift time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - flip-flops on each chain
+     - shift cycles a pattern
+     - at 25 MHz
+     - source
+   * - 1.0
+     - 934 on chains 0, 2, 5, 8, 10 and 13, 935 on the other ten (14,954)
+     - 935
+     - 37.40 us
+     - ``build/flow/3_scan_chains.rpt``, ``make scan-shift-routed`` (runs
+       signoff-3 and signoff-5)
+   * - 1.1
+     - as release 1.0 but 1,013 on chain 2 (15,033)
+     - 1,013
+     - 40.52 us
+     - the ECO's chain trace ``build/eco1/flow/scan_chains.rpt``, ``make
+       eco-scan-shift`` (run signoff-5)
 
 Power
 -----

@@ -65,6 +65,20 @@ reset bench, TopMetal2 spacing, the views and their check, and the whole
 sign-off of configuration ``nuc_eco1`` (run signoff-5). Release 1.0 was
 rebuilt in the same run and signed off again with configuration ``nuc``.
 
+Two checks ran after run signoff-5, on the working tree, and are now part of
+``make signoff``. The ECO notes give their figures.
+
+* The long test of three full 1280 x 1024 frames on the patched RTL and
+  bench (run longtest-eco1, ``make eco-longtest``) passed in 34 s of
+  simulation. It checked 3,932,160 pixels and as many write beats against
+  the model, the latency of 5,297 clocks on each, three commits and the
+  registers after each frame.
+* The clock-tree report on the ECO layout (run clock-tree-eco1, ``make
+  eco-clock-tree``) gives 1.343 to 2.367 ns of insertion delay and a skew of
+  1.025 ns at the slow corner. The ECO clocked 52 registers of ``u_out`` late
+  and stage 3's ``out_sol`` early, and every path through them keeps positive
+  setup and hold slack at both corners.
+
 Verdict
 -------
 

@@ -21,7 +21,7 @@ $(ECO_SRC)/applied: eco/rtl.patch eco/tb.patch $(RTL_FILES) $(ECO_TB_SOURCES) | 
 	test ! -s eco/tb.patch || patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/tb.patch
 	touch $@
 
-$(ECO_RTL_FILES): $(ECO_SRC)/applied
+$(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(ECO_TB_SOURCES)): $(ECO_SRC)/applied
 
 eco-lint: $(ECO_SRC)/applied
 	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(ECO_RTL_FILES) $(SRAM_MODELS)
@@ -80,6 +80,8 @@ $(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_LAYOUT_DIR)/
 	cp $(ECO_RESULTS)/6_final.odb $@
 
+$(ECO_LAYOUT_DIR)/6_final.v: $(ECO_LAYOUT_DIR)/6_final.odb
+
 $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc.gds &: $(ECO_LAYOUT_DIR)/6_final.odb
 	mkdir -p $(ECO_LAYOUT)
 	cp $(ECO_LAYOUT_DIR)/6_final.def $(ECO_LAYOUT)/nuc.def
@@ -109,6 +111,19 @@ eco-reset-x: $(ECO_SRC)/applied
 
 eco-checks: eco-equivalence eco-fanout eco-scan-shift eco-tm2-spacing eco-reset-x eco-except
 
+# LONG TEST ON THE PATCHED RTL
+# Release 1.0's long test on the patched RTL and bench. The bench opens build/longtest/ below the folder
+# that it runs in, so it runs in run/, where that path leads back to the ECO's own folder.
+ECO_LONGTEST_DIR := $(ECO_DIR)/longtest
+
+.PHONY: eco-longtest
+
+eco-longtest: $(ECO_SRC)/applied
+	mkdir -p $(ECO_LONGTEST_DIR)/run/build
+	ln -sfn ../.. $(ECO_LONGTEST_DIR)/run/build/longtest
+	$(MAKE) --no-print-directory longtest LONGTEST_DIR=$(ECO_LONGTEST_DIR) LONGTEST_RUN_DIR=$(ECO_LONGTEST_DIR)/run \
+		LONGTEST_TB_DIR=$(ECO_SRC)/tb LONGTEST_RTL="$(ECO_RTL_FILES)"
+
 # RELEASE 1.1 VIEWS
 # Written from the ECO's routed layout by the same rules as release 1.0's. make eco-views-update copies
 # the LEF, both Liberty files and the pin list into views/eco1/ once the views check has passed.
@@ -123,6 +138,15 @@ eco-views: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT)/nuc.def $(ECO_LAYOUT)/nuc
 eco-views-update: eco-views
 	mkdir -p views/eco1
 	cp $(patsubst views/%,$(ECO_DIR)/views/%,$(VIEWS_COMMITTED)) views/eco1/
+
+# CLOCK TREE
+# The project's clock-tree report on the ECO layout, with the parasitics of its views
+.PHONY: eco-clock-tree
+
+eco-clock-tree: eco-views
+	$(MAKE) --no-print-directory clock-tree $(ECO_VIEWS_OVERRIDES) CHECKS_DIR=$(ECO_DIR)/checks \
+		CLOCK_TREE_DEF=$(ECO_LAYOUT)/nuc.def CLOCK_TREE_SPEF_SLOW=$(ECO_DIR)/views/nuc_$(SLOW_CORNER).spef \
+		CLOCK_TREE_SPEF_FAST=$(ECO_DIR)/views/nuc_$(FAST_CORNER).spef
 
 # PICTURE
 # The cells that the ECO added, in red, and its spare cells, in blue, over the die and its SRAMs

@@ -15,7 +15,7 @@ checks: fanout reset-x
 # Reads a Verilog netlist or a DEF; the limit applies to the routed design
 FANOUT_NETLIST ?= $(SYNTH_NETLIST)
 
-fanout: | build
+fanout: $(FANOUT_NETLIST) | build
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_fanout.py $(FANOUT_NETLIST) --lef $(CHECK_LEFS) > $(CHECKS_DIR)/fanout.txt; \
 		status=$$?; cat $(CHECKS_DIR)/fanout.txt; exit $$status
@@ -27,7 +27,7 @@ CLOCK_TREE_SDC ?= constraints/nuc_func.sdc
 CLOCK_TREE_SPEF_SLOW ?=
 CLOCK_TREE_SPEF_FAST ?=
 
-clock-tree: | build
+clock-tree: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SDC) $(CLOCK_TREE_SPEF_SLOW) $(CLOCK_TREE_SPEF_FAST) | build
 	mkdir -p $(CHECKS_DIR)
 	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
 		CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) \
@@ -41,7 +41,7 @@ clock-tree: | build
 TM2_GDS ?= build/layout/nuc.gds
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-tm2-spacing: | build
+tm2-spacing: $(TM2_GDS) | build
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_tm2_spacing.py $(TM2_GDS) --layer-map $(LAYER_MAP) --report $(CHECKS_DIR)/tm2_spacing.txt
 

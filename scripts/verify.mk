@@ -3,6 +3,9 @@
 LONGTEST_DIR := build/longtest
 LONGTEST_FRAMES ?= 3
 LONGTEST_BLANKING ?= 240
+LONGTEST_RTL ?= $(RTL_FILES)
+LONGTEST_TB_DIR ?= tb
+LONGTEST_RUN_DIR ?= .
 
 SCAN_DIR := build/scan
 SCAN_DEF ?= build/flow/3_place.def
@@ -21,9 +24,10 @@ longtest-vectors: | build
 	python3 scripts/longtest_vectors.py --out $(LONGTEST_DIR) --frames $(LONGTEST_FRAMES) > $(LONGTEST_DIR)/vectors.log
 	cat $(LONGTEST_DIR)/vectors.log
 
+# The bench reads its vectors from build/longtest/ below the folder that it runs in
 longtest: longtest-vectors $(LONGTEST_BINARY)
 	start=$$(date +%s); \
-	$(LONGTEST_RUN) +blanking=$(LONGTEST_BLANKING) > $(LONGTEST_DIR)/run.log 2>&1; \
+	(cd $(LONGTEST_RUN_DIR) && $(LONGTEST_RUN) +blanking=$(LONGTEST_BLANKING)) > $(LONGTEST_DIR)/run.log 2>&1; \
 	echo "long test: $$(( $$(date +%s) - start )) s of simulation"
 	grep -v '^-' $(LONGTEST_DIR)/run.log | tail -n 8
 	test "$$(grep -v '^-' $(LONGTEST_DIR)/run.log | tail -n 1)" = "LONG TEST PASS"
@@ -31,7 +35,7 @@ longtest: longtest-vectors $(LONGTEST_BINARY)
 # SCAN SHIFT
 # The bench compares the lengths that it measures with the stitching report's, written one a line.
 # Each run must end on its pass line, so a simulator that stops early fails.
-scan-shift: $(SCAN_DIR)/nuc_scan.v $(SCAN_BINARY)
+scan-shift: $(SCAN_DIR)/nuc_scan.v $(SCAN_BINARY) $(SCAN_REPORT)
 	awk 'NR > 1 && NF { printf "%x\n", $$2 }' $(SCAN_REPORT) > $(SCAN_DIR)/chain_lengths.hex
 	test "$$(wc -l < $(SCAN_DIR)/chain_lengths.hex)" -eq 16 || { echo "$(SCAN_REPORT) does not list 16 chains"; exit 1; }
 	start=$$(date +%s); \
