@@ -78,6 +78,9 @@ include tools/views.mk
 include scripts/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/lp.mk
+include flow/lp.mk
+include flow/lp_checks.mk
 
 # Files that a stage writes beside its database, which later rules read
 $(LAYOUT_DIR)/3_scan_chains.rpt: $(LAYOUT_DIR)/3_place.odb
@@ -120,20 +123,23 @@ drc-extra: finish
 
 # CONTINUOUS INTEGRATION
 # Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, then the bench and mutants
-# on three cores)
-# and the layout lane. In the layout lane the proof and the netlist checks run beside placement and
-# routing (eight threads), and the routed design's checks run side by side at the end. Each
-# sub-make runs its own list in order, so no step waits on a sibling's output.
+# on three cores) and the layout lane. Release 1.0's layout is frozen and make signoff rebuilds it, so the
+# layout lane places and routes release 1.2, the layout that changes. Release 1.0's synthesis (for the
+# floorplan) and the ECO's come first. Release 1.0's netlist checks then run beside release 1.2's
+# placement (with its floorplan check and the early sign-off) and routing (eight threads), and the routed
+# design's checks run side by side at the end. Both lanes read the ECO's patched copy, so it is made
+# before they start. Each sub-make runs its own list in order, so no step waits on a sibling's output.
 CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench
 
 ci:
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
 
 ci-rtl:
 	$(MAKE) --no-print-directory -j 1 $(CI_RTL)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 synth
+	$(MAKE) --no-print-directory -j 1 synth $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/floorplan.tcl
 	$(MAKE) --no-print-directory -j 2 ci-synth-checks ci-layout-build
 	$(MAKE) --no-print-directory -j 4 ci-routed-checks
 
@@ -141,27 +147,32 @@ ci-synth-checks:
 	$(MAKE) --no-print-directory -j 1 equivalence checks
 
 ci-layout-build:
-	$(MAKE) --no-print-directory -j 1 place floorplan-check early-place finish
+	$(MAKE) --no-print-directory -j 1 lp-floorplan-check lp-early-place lp-layout
 
-ci-routed-checks: equivalence-final fanout-routed scan-shift-routed tm2-spacing layout-checks views
+ci-routed-checks: lp-equivalence lp-fanout lp-scan-shift lp-tm2-spacing lp-layout-checks lp-views
 
 SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest views clock-tree-routed
 
 # SIGN-OFF
 # Rebuilds every step, runs the project's own checks, then the whole sign-off
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then ECO 1 on its routed layout (release 1.1), each with its own configuration
+# Release 1.0 first, then ECO 1 on its routed layout (release 1.1), then release 1.2 on release 1.0's
+# floorplan, each with its own configuration
 ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views eco-longtest eco-clock-tree
 
-# The two sign-off runs go side by side, each with its own cores and log; the last lines of both follow
-signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1; eco=$$?; \
-	wait $$!; nuc=$$?; \
-	grep -a -v '^        note' build/signoff-nuc.log | tail -n 40; grep -a -v '^        note' build/signoff-nuc_eco1.log | tail -n 40; \
-	test $$nuc -eq 0 && test $$eco -eq 0
+# Release 1.2 has release 1.1's RTL and bench, so eco-longtest, eco-reset-x and eco-mutant-proofs cover its RTL
+LP_SIGNOFF_STEPS := lp-layout lp-floorplan-check lp-checks lp-views lp-clock-tree
+
+# The three sign-off runs go side by side, each with its own cores and log; the last lines of each follow
+signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & nuc_run=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1 & eco_run=$$!; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_lp.log 2>&1; lp=$$?; \
+	wait $$nuc_run; nuc=$$?; wait $$eco_run; eco=$$?; \
+	for config in nuc nuc_eco1 nuc_lp; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
+	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

@@ -1,6 +1,7 @@
 # LAYOUT
 # Each stage starts from the database that the stage before saved in build/flow
 LAYOUT_DIR := build/flow
+FLOORPLAN_DIR ?= $(LAYOUT_DIR)
 LAYOUT_WORK := $(abspath $(LAYOUT_DIR)/work)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/nuc/base
 LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/ihp-sg13g2/nuc/base
@@ -52,8 +53,9 @@ $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/floorplan.mk $(LAYOUT_DIR)/floorplan.j
 	python3 flow/floorplan.py --areas $(UNIT_AREA) --netlist $(SYNTH_NETLIST) \
 		--cell-lef $(CELL_LEF) --sram-lef $(SRAM_LEFS) --out $(LAYOUT_DIR)
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_SDC) flow/config.mk flow/make_tracks.tcl \
-		flow/fastroute.tcl flow/keep_registers.tcl flow/scan_swap.tcl flow/unit_regions.tcl flow/pdn.tcl
+$(LAYOUT_DIR)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.tcl $(LAYOUT_SDC) flow/config.mk flow/make_tracks.tcl \
+		flow/fastroute.tcl flow/keep_registers.tcl flow/scan_swap.tcl flow/unit_regions.tcl flow/pdn.tcl \
+		$(LAYOUT_FLOORPLAN_DEPS)
 	rm -rf $(LAYOUT_WORK)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -67,7 +69,8 @@ $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb flow/write_def.tcl
 	$(STAGE_DEF) STAGE_DB=2_floorplan.odb DEF_FILE=$(abspath $@) > /dev/null
 
 # PLACE
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/release_regions.tcl \
+		$(LAYOUT_PLACE_DEPS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/3_*
 	cp $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_DIR)/2_floorplan.sdc $(LAYOUT_RESULTS)/
@@ -88,8 +91,8 @@ $(LAYOUT_DIR)/3_place_timing.rpt: $(LAYOUT_DIR)/3_place.odb flow/report_place.tc
 		REPORT_FILE=$(abspath $@) > $(LAYOUT_DIR)/3_place_timing.log 2>&1
 	head -n 3 $@
 
-$(LAYOUT_DIR)/3_place_check.rpt: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/floorplan.json scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --def $< --floorplan $(LAYOUT_DIR)/floorplan.json --config flow/config.mk \
+$(LAYOUT_DIR)/3_place_check.rpt: $(LAYOUT_DIR)/3_place.def $(FLOORPLAN_DIR)/floorplan.json scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $< --floorplan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk \
 		--lef $(CELL_LEF) $(SRAM_LEFS) --report $@ > /dev/null || { tail -n 20 $@; exit 1; }
 	tail -n 1 $@
 
@@ -102,7 +105,8 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def flow/picture.tcl
 
 # CLOCK TREE
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/config_route.mk flow/modes.tcl \
-		flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/post_cts.tcl tools/layout.mk tools/layout_settings.tcl
+		flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl flow/post_cts.tcl tools/layout.mk tools/layout_settings.tcl \
+		$(LAYOUT_CTS_DEPS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
 	cp $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/3_place.sdc $(LAYOUT_RESULTS)/
@@ -120,7 +124,7 @@ $(LAYOUT_DIR)/4_cts_timing.rpt: $(LAYOUT_DIR)/4_cts.odb flow/report_timing.tcl f
 
 # GLOBAL ROUTE
 $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(SHIFT_SDC) flow/config_route.mk flow/modes.tcl \
-		flow/pre_global_route.tcl
+		flow/pre_global_route.tcl $(LAYOUT_ROUTE_DEPS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_* $(LAYOUT_RESULTS)/route.guide
 	cp $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/4_cts.sdc $(LAYOUT_RESULTS)/
@@ -131,7 +135,7 @@ $(LAYOUT_DIR)/5_1_grt.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(SHIFT_SDC) fl
 
 # DETAILED ROUTE
 # Fill cells go in after routing, within the same stage
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/config_route.mk
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_1_grt.odb flow/config_route.mk $(LAYOUT_ROUTE_DEPS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
 	cp $(LAYOUT_DIR)/5_1_grt.odb $(LAYOUT_DIR)/5_1_grt.sdc $(LAYOUT_DIR)/route.guide $(LAYOUT_RESULTS)/
@@ -151,7 +155,7 @@ $(LAYOUT_DIR)/5_route_timing.rpt: $(LAYOUT_DIR)/5_route.odb flow/report_timing.t
 # FINISH
 # The final report writes the DEF before extraction, so the router's patches stay in it. KLayout merges
 # the cells' and SRAMs' layouts into the GDS.
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb flow/config_route.mk
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb flow/config_route.mk $(LAYOUT_ROUTE_DEPS)
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/6_*
 	cp $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/5_route.sdc $(LAYOUT_RESULTS)/

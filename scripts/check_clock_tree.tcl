@@ -99,6 +99,51 @@ proc clock_sinks {clock} {
   return [list $registers $srams $others]
 }
 
+# Registers that take data from the pixel, stream or register-bus ports, or give data to them, through
+# logic alone. Port budgets count from the clock's arrival, so these set the ports' timing.
+proc port_registers {registers} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach {direction step} {INPUT forward OUTPUT backward} {
+    set queue {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq $direction && [regexp {^(pix|s_axis|m_axis|apb)_} [$bterm getName]]} {
+        lappend queue [$bterm getNet]
+      }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set instance [$iterm getInst]
+        set master [[$instance getMaster] getName]
+        set output [$iterm isOutputSignal]
+        if {($step eq "forward") == $output} {
+          continue
+        }
+        if {[string match sg13g2_*df* $master]} {
+          dict set names [string map {\\ {}} [$instance getName]] 1
+        } elseif {![string match RM_IHPSG13_* $master]} {
+          foreach other [$instance getITerms] {
+            if {[$other isOutputSignal] == ($step eq "forward") && [$other getNet] ne "NULL"} {
+              lappend queue [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $names]} {
+    error "no register takes data from or gives data to the pixel, stream or register-bus ports"
+  }
+  return [lmap pin $registers {expr {[dict exists $names [string map {\\ {}} [get_full_name [$pin instance]]]] ? $pin : [continue]}}]
+}
+
 # Reads the rising-edge arrival of the clock at a pin, midway between early and late
 proc arrival {clock corner pin} {
   sta::with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
@@ -133,7 +178,7 @@ foreach clock [all_clocks] {
   }
   foreach corner $corners {
     set means {}
-    foreach {kind pins} [list registers $registers srams $srams] {
+    foreach {kind pins} [list registers $registers ports [port_registers $registers] srams $srams] {
       if {![llength $pins]} {
         continue
       }
