@@ -91,6 +91,20 @@ lengths that the ECO stage traces from each input port to its output port),
 The ECO notes describe the patch plan; its result is only trusted once
 ``eco-equivalence`` has proved the layout's netlist equal to the RTL.
 
+Release 1.2 checks
+------------------
+
+Release 1.2 gets the same checks on its own layout through the targets of
+``flow/lp_checks.mk``: ``lp-equivalence`` (the routed netlist against release
+1.1's RTL, with scan and test mode held off), ``lp-fanout``,
+``lp-scan-shift`` (with the chain report of its placement),
+``lp-tm2-spacing``, ``lp-floorplan-check``, ``lp-views`` and
+``lp-clock-tree``. Its RTL is release 1.1's, so ``eco-reset-x``,
+``eco-longtest`` and ``eco-mutant-proofs`` cover it. ``lp-estimate`` gives
+the power of the clock tree stage (``scripts/power_estimate.tcl`` and
+``scripts/power_breakdown.py``) for trials before routing; it is an
+estimate, and the routed layout's power is sign-off's.
+
 Mutant proofs
 -------------
 
@@ -195,6 +209,12 @@ flip-flop clock pins and SRAM clock pins. It also gives how far the SRAM clock
 pins lead the mean register, which the design review (R6) sets to about 0.6 ns. Each
 arrival is taken midway between its early and late value. Latches and clock
 gates are not sinks.
+
+The report also gives the mean at the port registers: the flip-flops that
+take data from the pixel, stream or register-bus ports, or give data to them,
+through logic alone. Port budgets count from the clock's arrival, so a new
+tree must keep this mean. The report fails when it finds no such register;
+that refusal has not yet been seen on a broken input.
 
 The report has no limit. The sign-off command already judges clock-pin slew
 and the skew at port registers, and the SDC sets no slew limit on clock paths,

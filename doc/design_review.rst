@@ -6,7 +6,8 @@ Each row gives the failing case, its severity, the fix now in the plan and the
 specification, and the test or run that covers it. Rows R1 to R11 come from
 the first review of the plan. Rows S1 to S3 come from a second reading of the
 plan and the requirements. Rows E1 to E5 come from reading ECO 1, the bounded
-write stream, before it was designed.
+write stream, before it was designed. Rows P1 to P5 come from reading the
+request for release 1.2, the same function at lower power, before the work.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,51 @@ write stream, before it was designed.
      - bench run ``test=limits``: backpressure across a cut row; run
        ``test=resets``: ``rst_n`` while a cut row's last beats, its ``tlast``
        beat among them, wait in the FIFO.
+   * - P1
+     - A power goal can be met by the measurement alone: another corner,
+       mode, clock or a shorter test would give a lower figure without a
+       change in the design.
+     - serious
+     - Configuration ``nuc_lp`` has no ``[power]`` table, as ``nuc_eco1``
+       has none, so sign-off measures both releases the same way (typical
+       corner, functional mode, the whole ``test=workload`` run at 9 ns and
+       20 ns). The goal is ``power_mw`` at most 137.0 in ``nuc_lp`` itself.
+     - sign-off's power check and goals of ``nuc_lp`` and ``nuc_eco1`` in
+       one ``make signoff`` (the release record for 1.2 compares both).
+   * - P2
+     - A shallower or faster tree moves every register's clock, and with it
+       the port arcs of the block's Liberty views, on which the SoC closed
+       its timing.
+     - serious
+     - The mean clock arrival of ``clk`` stays within 50 ps of release
+       1.1's at the slow and the fast corner. The trunk step takes one stage
+       out of every clock path for the level that a merged gate adds.
+     - sign-off's ``clock_arrival`` figures of both configurations; ``make
+       lp-clock-tree`` for the mean at the port registers; run lp-1.
+   * - P3
+     - A gate that drives its registers directly, with more clock pins or
+       wire than its single drive strength allows, breaks the clock-pin slew
+       limit of 150 ps at typical.
+     - serious
+     - Gates keep a tree behind them. Direct drive was judged at the tree
+       stage and left out (run lp-1).
+     - sign-off's ``clocks`` check (clock-pin slew) of ``nuc_lp``; run lp-1
+       (slew and load of each gate at the tree stage).
+   * - P4
+     - Power judged without the workload's activity, for example with a
+       default toggle rate, misjudges the gates, which are closed in
+       blanking, and the logic.
+     - serious
+     - Measures are judged on routed trials by sign-off's power check,
+       with the workload's activity. Tree-stage trials use the project's
+       estimate with the activity of a sign-off run applied by name, and
+       say so.
+     - runs power-1 and lp-1.
+   * - P5
+     - CI routes the frozen release 1.0 in place of the layout that
+       changes, so a fault in release 1.2's flow is first seen at release.
+     - minor
+     - CI's layout lane routes and checks release 1.2. Release 1.0 is
+       rebuilt by ``make signoff``, whose ``rebuilt`` check of ``nuc``
+       compares its LEF, Liberty and pin list with the committed ones.
+     - ``.ci/run`` (``make ci``, layout lane).

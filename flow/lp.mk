@@ -51,3 +51,14 @@ lp-estimate: lp-cts scripts/power_estimate.tcl scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --def $(LP_DIR)/estimate/design.def --lef $(CELL_LEF) $(SRAM_LEFS) \
 		--instances $(LP_DIR)/estimate/instances.tsv --activity $(LP_ACTIVITY) > $(LP_DIR)/estimate/breakdown.txt
 	head -n 20 $(LP_DIR)/estimate/breakdown.txt
+
+# CLOCK PICTURE
+# The clock gates and clock buffers of release 1.2 in red, over the die and its SRAMs
+.PHONY: lp-clock-picture
+
+lp-clock-picture: $(LP_DIR)/clock_cells.png
+
+$(LP_DIR)/clock_cells.png: $(LP_LAYOUT)/nuc.def scripts/eco_picture.py
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $< | awk '$$1 == "-" && ($$3 == "sg13g2_slgcp_1" || $$2 ~ /^clkbuf_/) {print $$2}' \
+		> $(LP_DIR)/clock_cells.txt
+	python3 scripts/eco_picture.py --def $< --added $(LP_DIR)/clock_cells.txt --png $@ --lef $(SRAM_LEFS)
