@@ -41,7 +41,7 @@ ECO_LAYOUT_DIR := $(ECO_DIR)/flow
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_SPARE_COLUMNS := 20
 ECO_SPARE_ROWS := 3
-ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
 	WORK_HOME=$(ECO_WORK) NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
 	LAYOUT_SETTINGS_TCL=$(LAYOUT_SETTINGS) LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 

@@ -18,7 +18,8 @@ SRAM_LEFS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
 
 include tools/layout.mk
 
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+# The flow's stages on one command line must run in order, also under make -j
+LAYOUT_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) \
 	WORK_HOME=$(LAYOUT_WORK) NUM_CORES=$(LAYOUT_CORES) OPENROAD_EXE=$(LAYOUT_EXE) \
 	LAYOUT_SETTINGS_TCL=$(LAYOUT_SETTINGS) LAYOUT_CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 STAGE_DEF = $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_def.tcl)
