@@ -155,7 +155,7 @@ SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing l
 
 # SIGN-OFF
 # Rebuilds every step, runs the project's own checks, then the whole sign-off
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 first, then ECO 1 on its routed layout (release 1.1), then release 1.2 on release 1.0's
@@ -165,12 +165,13 @@ ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views 
 # Release 1.2 has release 1.1's RTL and bench, so eco-longtest, eco-reset-x and eco-mutant-proofs cover its RTL
 LP_SIGNOFF_STEPS := lp-layout lp-floorplan-check lp-checks lp-views lp-clock-tree
 
-# The three sign-off runs go side by side, each with its own cores and log; the last lines of each follow
+# Two sign-off runs go side by side, each with its own cores and log, and the third follows: a run's own
+# process holds about 10 GB, and three side by side ran out of memory. The last lines of each log follow.
 signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & nuc_run=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1 & eco_run=$$!; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_lp.log 2>&1; lp=$$?; \
-	wait $$nuc_run; nuc=$$?; wait $$eco_run; eco=$$?; \
+	wait $$eco_run; eco=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $$(( 2 * $(SIGNOFF_CORES) )) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1; nuc=$$?; \
 	for config in nuc nuc_eco1 nuc_lp; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
 	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0
 
