@@ -82,21 +82,35 @@ hold, with both corners and both modes loaded.
 Spare cells
 -----------
 
-Release 1.2 carries release 1.1's spares (the ECO notes give their mix):
-60 groups of 13 cells on a grid of 20 columns and 3 rows over the core,
-780 spares and 780 tie cells. A later fix in the metal layers needs the same
-cells on either release, and the grid puts every cell within about 330 um
-of a group. ``flow/lp/spares.tcl`` places them after repair on free sites,
-with every other cell locked, so that they move nothing.
+Release 1.2 carries the spares that release 1.1 placed, for the same kind of
+later fix in the metal layers. The mix follows what ECO 1's patch needed,
+mostly small inverting gates: a group holds two each of ``nand2_1``,
+``nor2_1`` and ``inv_1``, one each of ``a21oi_1``, ``o21ai_1``,
+``a22oi_1``, ``xnor2_1``, ``mux2_1`` and ``buf_4``, and one ``sdfrbpq_1``.
+Sixty groups give 780 spares, about 1.5 times the 523 cells of logic, flops
+and gates of that patch. They stand on a grid of 20 columns and 3 rows over
+the core, about 250 um by 410 um apart, so that every unit region holds
+groups in proportion to its area and no cell lies more than about 330 um
+from a group. Each spare's inputs take a tie-low cell of its own (780 ties).
+``flow/lp/spares.tcl`` places them after repair on free sites, with every
+other cell locked, so that they move nothing. The logic spares and ties are
+held from later repair; the spare flops are left free, as in release 1.1.
 
 Figures
 -------
 
-==============================  ===========  ===========  =======================
-figure                          release 1.1  release 1.2  run
-==============================  ===========  ===========  =======================
-clock gates                     2,298        402          power-1, lp-1
-buffers above the gates         880          469          power-1, lp-1
-buffers behind the gates        2,309        2,759        power-1, lp-1
-clock network power (mW)        28.93        20.56        power-1, lp-1
-==============================  ===========  ===========  =======================
+Both releases from run signoff-6 (sign-off's instance power, broken down by
+``scripts/power_breakdown.py``):
+
+==============================  ===========  ===========
+figure                          release 1.1  release 1.2
+==============================  ===========  ===========
+clock gates                     2,298        402
+buffers above the gates         880          469
+buffers behind the gates        2,309        2,759
+clock network power (mW)        28.93        20.56
+block power on the workload     144.49 mW    135.91 mW
+mean ``clk`` arrival, slow      1.687 ns     1.702 ns
+mean ``clk`` arrival, fast      0.752 ns     0.758 ns
+clock-pin slew at typical       77 ps        88 ps
+==============================  ===========  ===========

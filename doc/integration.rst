@@ -24,6 +24,13 @@ Liberty files and pin list under ``views/eco1/``. The ECO keeps release
 in the obstruction shapes near the patch, and the Liberty files in their
 arc values.
 
+Release 1.2 (*Release 1.2: clock gates and clock tree*) has them too,
+written from its own routed layout by ``make lp-views`` into
+``build/lp/views``; ``make lp-views-update`` commits its LEF, Liberty files
+and pin list under ``views/lp/``. It replaces release 1.1 in the same slot:
+outline, pins and pin order are release 1.1's, and its clock arrives at the
+registers within 50 ps of release 1.1's (Clocks).
+
 .. list-table::
    :header-rows: 1
 
@@ -177,6 +184,26 @@ that the read data has more of the cycle. They lead the registers' mean
 insertion delay by 0.61 ns at the slow corner and 0.27 ns at the fast one,
 spread over 0.87 to 1.20 ns at slow.
 
+The SoC closed its timing on release 1.1's views, so release 1.2 keeps the
+mean arrival of ``clk``. Sign-off's ``clock_arrival`` is the mean over all
+registers. The clock-tree report (``make eco-clock-tree``, ``make
+lp-clock-tree``) gives it too, and the mean at the port registers, which
+take data from or give data to the pixel, stream and register-bus ports.
+
+=================================  =======  ===========  ===========  ==========
+mean ``clk`` arrival               corner   release 1.1  release 1.2  difference
+=================================  =======  ===========  ===========  ==========
+registers, sign-off                slow     1.687 ns     1.702 ns     +15 ps
+registers, sign-off                fast     0.752 ns     0.758 ns     +6 ps
+port registers, clock-tree report  slow     1.677 ns     1.683 ns     +6 ps
+port registers, clock-tree report  fast     0.760 ns     0.774 ns     +14 ps
+=================================  =======  ===========  ===========  ==========
+
+Release 1.1's figures come from runs signoff-5 and signoff-6 and their
+clock-tree reports, release 1.2's from run signoff-6. Release 1.1's tree
+spreads wider (1.34 to 2.37 ns at slow) because of the ECO's clock hookup
+(the ECO notes); release 1.2's spans 1.60 to 1.81 ns.
+
 In functional use the SoC must tie ``test_mode`` and ``scan_en`` low. In scan
 shift it must hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
 ``pclk`` in phase at 25 MHz. The 16 chains run from ``scan_in[i]`` to
@@ -185,7 +212,8 @@ flip-flops through a lockup latch (``scan_lockup_15_0``), which adds no clock
 to its length. All chains shift together, so each pattern takes as many
 shift clocks as the longest chain has flip-flops, while the response of the
 pattern before is shifted out. Release 1.1 keeps the ECO's 79 new flip-flops
-on chain 2, which then sets the shift time.
+on chain 2, which then sets the shift time. Release 1.2 stitches all its
+flip-flops anew, so its chains are balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +235,11 @@ on chain 2, which then sets the shift time.
      - 40.52 us
      - the ECO's chain trace ``build/eco1/flow/scan_chains.rpt``, ``make
        eco-scan-shift`` (run signoff-5)
+   * - 1.2
+     - 939 on seven chains, 940 on nine (15,033)
+     - 940
+     - 37.60 us
+     - ``build/lp/flow/3_scan_chains.rpt``, ``make lp-scan-shift`` (run signoff-6)
 
 Power
 -----
@@ -225,8 +258,10 @@ Nothing of the block is drawn on TopMetal2, which stays free over the whole
 block for the SoC. The project's TopMetal2 spacing check passes with no shape
 on the layer.
 
-The bench's workload draws 144 mW at the typical corner, of which the ten
-SRAMs are part. Glitch power is not counted.
+The bench's workload draws 144 mW at the typical corner in releases 1.0 and
+1.1 (144.49 mW for release 1.1, runs signoff-5 and signoff-6), and 135.91 mW
+in release 1.2 (run signoff-6), of which the ten SRAMs draw 47.4 mW in each. Glitch power is not
+counted.
 
 Resets and latency
 ------------------

@@ -30,4 +30,7 @@ signoff-5  clean checkout,      +1.163    0.00      +0.065     1         0      
 power-1    power breakdown      n/a       n/a       n/a        n/a       n/a    release 1.1's 144.49 mW by group
 lp-1       release 1.2 trials,  +1.147    0.00      +0.040     n/a       n/a    lp2: 135.87 mW, clk arrival
            routed                                                                 1.707 / 0.760 ns
+signoff-6  clean checkout,      +1.163    0.00      +0.065     1         0      release 1.0
+           three releases       +0.994    0.00      +0.067     n/a       0      release 1.1 (ECO 1)
+                                +1.143    0.00      +0.068     n/a       0      release 1.2, 135.91 mW, 1.618 cells
 =========  ===================  ========  ========  =========  ========  =====  ====================================

@@ -33,3 +33,20 @@ nuc_eco1,setup_slack_ns,0.99416
 nuc_eco1,synth_cells,70892
 nuc_eco1,timed_endpoints,70804
 nuc_eco1,wire_length_um,4.66168e+06
+nuc_lp,bench_clocks_per_1000_pixels,1000
+nuc_lp,bench_latency_clocks,5297
+nuc_lp,bench_line_period_clocks,1296
+nuc_lp,cell_area_um2,1.6177e+06
+nuc_lp,core_area_um2,6.21966e+06
+nuc_lp,die_area_um2,6.35915e+06
+nuc_lp,excepted_endpoints,142
+nuc_lp,exceptions,11
+nuc_lp,hold_slack_ns,0.067748
+nuc_lp,latency_over_five_lines_clocks,-1183
+nuc_lp,max_delays_ns,9
+nuc_lp,period_ns,9
+nuc_lp,power_mw,135.906
+nuc_lp,setup_slack_ns,1.143
+nuc_lp,synth_cells,70892
+nuc_lp,timed_endpoints,67012
+nuc_lp,wire_length_um,4.55094e+06
