@@ -99,6 +99,32 @@ and 3,226 clock buffers in red, over the die and its ten SRAMs. The gates and
 their trees follow the registers of the stage columns and of the front and
 output units at the ends of the strip.
 
+Structure
+---------
+
+At placement, the gate merge reports ``clock gates: 2299 gates merged into
+402``. At the clock tree (``build/lp/flow/cts.log``), against release 1.0's
+tree, which release 1.1 kept:
+
+=======================================  ===========  ===========
+``clk`` tree after the builder           release 1.0  release 1.2
+=======================================  ===========  ===========
+register sinks                           14,883       14,962
+clock gates                              2,285        402
+clock buffers created                    3,139        3,200
+leaf buffers                             2,994        2,665
+path depth in buffers                    10 to 11     9 to 11
+latency before routing, slow corner      1.640 to     1.724 to
+                                         1.766 ns     1.881 ns
+clock wire                               377 mm       474 mm
+=======================================  ===========  ===========
+
+The trunk step then takes one repeater out, and the SRAM chains add their
+own buffers. Release 1.2's tree has more buffers and wire than release 1.0's,
+but 2,759 of its buffers sit behind gates and run at the gates' enabled
+share of the clocks, while release 1.0's had 2,285 gates, each clocked on
+every cycle, and a level of 334 ``buf_8`` to drive them.
+
 Not checked in these trials
 ---------------------------
 
