@@ -1,12 +1,12 @@
 # RELEASE 1.3 SYNTHESIS
-# The patched RTL of ECO 1 through gatesyn with release 1.0's script at the grade's period
+# The patched RTL of ECO 1 through gatesyn at the grade's period, with the SRAM clocks' lead
 R133_SYNTH_DIR := build/133/synth
 R133_SYNTH_NETLIST := $(R133_SYNTH_DIR)/nuc_synth.v
 
-$(R133_SYNTH_NETLIST): tools/synth.tcl constraints/nuc_133_func.sdc $(ECO_SRC)/applied | build
+$(R133_SYNTH_NETLIST): tools/synth_133.tcl constraints/nuc_133_func.sdc $(ECO_SRC)/applied | build
 	rm -rf $(R133_SYNTH_DIR)
 	mkdir -p $(R133_SYNTH_DIR)/reports
-	$(GATESYN) tools/synth.tcl $(R133_SYNTH_DIR) $(STAGES) constraints/nuc_133_func.sdc $(ECO_RTL_FILES) \
+	$(GATESYN) tools/synth_133.tcl $(R133_SYNTH_DIR) $(STAGES) constraints/nuc_133_func.sdc $(ECO_RTL_FILES) \
 		> $(R133_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(R133_SYNTH_DIR)/synth.log; exit 1; }
 
 # RELEASE 1.3 LAYOUT
