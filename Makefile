@@ -81,6 +81,10 @@ include tools/eco.mk
 include tools/lp.mk
 include flow/lp.mk
 include flow/lp_checks.mk
+include tools/r133.mk
+include flow/133.mk
+include flow/133_checks.mk
+include scripts/speed.mk
 
 # Files that a stage writes beside its database, which later rules read
 $(LAYOUT_DIR)/3_scan_chains.rpt: $(LAYOUT_DIR)/3_place.odb
@@ -123,12 +127,13 @@ drc-extra: finish
 
 # CONTINUOUS INTEGRATION
 # Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, then the bench and mutants
-# on three cores) and the layout lane. Release 1.0's layout is frozen and make signoff rebuilds it, so the
-# layout lane places and routes release 1.2, the layout that changes. Release 1.0's synthesis (for the
-# floorplan) and the ECO's come first. Release 1.0's netlist checks then run beside release 1.2's
-# placement (with its floorplan check and the early sign-off) and routing (eight threads), and the routed
-# design's checks run side by side at the end. Both lanes read the ECO's patched copy, so it is made
-# before they start. Each sub-make runs its own list in order, so no step waits on a sibling's output.
+# on three cores) and the layout lane. Releases 1.0 to 1.2 are frozen and make signoff rebuilds them, so
+# the layout lane places and routes release 1.3, the layout that changes. Release 1.0's synthesis (for
+# the floorplan), the ECO's and release 1.3's come first. Release 1.0's netlist checks then run beside
+# release 1.3's placement (with its floorplan check and the early sign-off) and routing (eight threads),
+# and the routed design's checks run side by side at the end. Both lanes and release 1.3's synthesis read
+# the ECO's patched copy, so it is made before they start. Each sub-make runs its own list in order, so
+# no step waits on a sibling's output.
 CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench
 
 ci:
@@ -139,7 +144,7 @@ ci-rtl:
 	$(MAKE) --no-print-directory -j 1 $(CI_RTL)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 synth $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/floorplan.tcl
+	$(MAKE) --no-print-directory -j 1 synth $(ECO_SYNTH_NETLIST) $(R133_SYNTH_NETLIST) $(LAYOUT_DIR)/floorplan.tcl
 	$(MAKE) --no-print-directory -j 2 ci-synth-checks ci-layout-build
 	$(MAKE) --no-print-directory -j 4 ci-routed-checks
 
@@ -147,9 +152,9 @@ ci-synth-checks:
 	$(MAKE) --no-print-directory -j 1 equivalence checks
 
 ci-layout-build:
-	$(MAKE) --no-print-directory -j 1 lp-floorplan-check lp-early-place lp-layout
+	$(MAKE) --no-print-directory -j 1 r133-floorplan-check r133-early-place r133-layout
 
-ci-routed-checks: lp-equivalence lp-fanout lp-scan-shift lp-tm2-spacing lp-layout-checks lp-views
+ci-routed-checks: r133-equivalence r133-fanout r133-scan-shift r133-tm2-spacing r133-layout-checks r133-views
 
 SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest views clock-tree-routed
 
@@ -158,22 +163,26 @@ SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing l
 SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 first, then ECO 1 on its routed layout (release 1.1), then release 1.2 on release 1.0's
-# floorplan, each with its own configuration
+# Release 1.0 first, then ECO 1 on its routed layout (release 1.1), then releases 1.2 and 1.3 on release
+# 1.0's floorplan, each with its own configuration
 ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views eco-longtest eco-clock-tree
 
-# Release 1.2 has release 1.1's RTL and bench, so eco-longtest, eco-reset-x and eco-mutant-proofs cover its RTL
+# Releases 1.2 and 1.3 have release 1.1's RTL and bench, so eco-longtest, eco-reset-x and eco-mutant-proofs
+# cover their RTL
 LP_SIGNOFF_STEPS := lp-layout lp-floorplan-check lp-checks lp-views lp-clock-tree
+R133_SIGNOFF_STEPS := r133-layout r133-floorplan-check r133-checks r133-views r133-clock-tree
 
-# Two sign-off runs go side by side, each with its own cores and log, and the third follows: a run's own
+# Two sign-off runs go side by side, each with its own cores and log, and then the other two: a run's own
 # process holds about 10 GB, and three side by side ran out of memory. The last lines of each log follow.
-signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS)
+signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(R133_SIGNOFF_STEPS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1 & eco_run=$$!; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_lp.log 2>&1; lp=$$?; \
 	wait $$eco_run; eco=$$?; \
-	signoff run $(SIGNOFF_CONFIG) -j $$(( 2 * $(SIGNOFF_CORES) )) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1; nuc=$$?; \
-	for config in nuc nuc_eco1 nuc_lp; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
-	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & nuc_run=$$!; \
+	signoff run $(R133_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_133.log 2>&1; r133=$$?; \
+	wait $$nuc_run; nuc=$$?; \
+	for config in nuc nuc_eco1 nuc_lp nuc_133; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
+	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0 && test $$r133 -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

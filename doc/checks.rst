@@ -216,12 +216,21 @@ through logic alone. Port budgets count from the clock's arrival, so a new
 tree must keep this mean. The report fails when it finds no such register;
 that refusal has not yet been seen on a broken input.
 
-The report has no limit. The sign-off command already judges clock-pin slew
-and the skew at port registers, and the SDC sets no slew limit on clock paths,
-so there is no clock-path slew to measure. The figures go into the run
-records. The report fails when an input is missing, the design is not placed,
-the SDC defines no clock, a clock reaches no flip-flop, a SPEF is given for
-only one corner, or the timer gives no arrival at a sink.
+The report has no limit of its own. The sign-off command already judges
+clock-pin slew and the skew at port registers, and the SDC sets no slew limit
+on clock paths, so there is no clock-path slew to measure. The figures go into
+the run records. The report fails when an input is missing, the design is not
+placed, the SDC defines no clock, a clock reaches no flip-flop, a SPEF is given
+for only one corner, or the timer gives no arrival at a sink.
+
+A release can hold the mean ``clk`` arrival at the port registers to a window
+in each corner (``CLOCK_TREE_PORT_WINDOW_SLOW`` and ``_FAST``, minimum and
+maximum in ns). Only ``make r133-clock-tree`` sets one, 50 ps either side of
+release 1.1's port-register means from run signoff-5 (1.627 to 1.727 ns slow,
+0.710 to 0.810 ns fast). On release 1.2's routed layout, whose means are 1.683 ns slow
+and 0.774 ns fast (run signoff-6), a slow window of 1.600 to 1.650 ns failed
+the report and release 1.3's window passed it. A malformed window and an SDC
+without ``clk`` failed it too.
 
 ``make clock-tree-routed``, which ``make signoff`` runs, reads the routed
 DEF with the slow and fast SPEF files that ``make views`` extracts. Before the

@@ -79,6 +79,21 @@ if {[dict size $spefs] == [llength $corners]} {
   exit 1
 }
 
+# PORT WINDOWS
+# A release can bound the mean clk arrival at the port registers in each corner, as "min max" in ns
+set windows {}
+foreach corner $corners {
+  set variable CLOCK_TREE_PORT_WINDOW_[string toupper $corner]
+  if {![info exists ::env($variable)] || [string trim $::env($variable)] eq ""} {
+    continue
+  }
+  if {[scan $::env($variable) "%f %f %s" floor ceiling rest] != 2 || $floor > $ceiling} {
+    puts "clock tree report: FAIL, $variable is \"$::env($variable)\", not a minimum and a maximum in ns"
+    exit 1
+  }
+  dict set windows $corner [list $floor $ceiling]
+}
+
 # SINKS
 # A sink is the clock pin of a flip-flop or an SRAM; clock gates pass the clock on and are no sinks
 proc clock_sinks {clock} {
@@ -166,6 +181,7 @@ proc summary {values} {
 puts "clock tree report on [file tail $::env(CLOCK_TREE_DEF)], wires $wires"
 puts [format "%-6s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count "min ns" "mean ns" "max ns" "skew ns"]
 set failures 0
+set judged {}
 foreach clock [all_clocks] {
   lassign [clock_sinks $clock] registers srams others
   if {![llength $registers]} {
@@ -192,6 +208,25 @@ foreach clock [all_clocks] {
       puts [format "%-6s %-6s SRAM clock pins lead the register mean by %.3f ns" [get_name $clock] $corner \
         [expr {[dict get $means registers] - [dict get $means srams]}]]
     }
+
+    # The window is judged on the mean as printed, to the picosecond
+    if {[get_name $clock] eq "clk" && [dict exists $windows $corner]} {
+      lassign [dict get $windows $corner] floor ceiling
+      set mean [format %.3f [dict get $means ports]]
+      if {$mean < $floor || $mean > $ceiling} {
+        puts [format "FAIL clk %s port-register mean %.3f ns lies outside %.3f to %.3f ns" $corner $mean $floor $ceiling]
+        incr failures
+      } else {
+        puts [format "%-6s %-6s port-register mean %.3f ns lies within %.3f to %.3f ns" clk $corner $mean $floor $ceiling]
+      }
+      lappend judged $corner
+    }
+  }
+}
+foreach corner [dict keys $windows] {
+  if {$corner ni $judged} {
+    puts "FAIL clk has no port-register mean in the $corner corner to hold to its window"
+    incr failures
   }
 }
 if {$failures} {

@@ -21,16 +21,20 @@ fanout: $(FANOUT_NETLIST) | build
 		status=$$?; cat $(CHECKS_DIR)/fanout.txt; exit $$status
 
 # CLOCK TREE
-# Figures only, with no limit of their own; give both SPEF files for extracted wires
+# Figures only, but for an optional window ("min max" in ns) for each corner on the mean clk arrival at
+# the port registers; give both SPEF files for extracted wires
 CLOCK_TREE_DEF ?= build/layout/nuc.def
 CLOCK_TREE_SDC ?= constraints/nuc_func.sdc
 CLOCK_TREE_SPEF_SLOW ?=
 CLOCK_TREE_SPEF_FAST ?=
+CLOCK_TREE_PORT_WINDOW_SLOW ?=
+CLOCK_TREE_PORT_WINDOW_FAST ?=
 
 clock-tree: $(CLOCK_TREE_DEF) $(CLOCK_TREE_SDC) $(CLOCK_TREE_SPEF_SLOW) $(CLOCK_TREE_SPEF_FAST) | build
 	mkdir -p $(CHECKS_DIR)
 	CLOCK_TREE_DEF=$(CLOCK_TREE_DEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
 		CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) \
+		CLOCK_TREE_PORT_WINDOW_SLOW="$(CLOCK_TREE_PORT_WINDOW_SLOW)" CLOCK_TREE_PORT_WINDOW_FAST="$(CLOCK_TREE_PORT_WINDOW_FAST)" \
 		$(STA_SHELL) -no_init -threads 2 -exit scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
 		&& grep -q '^clock tree report: done' $(CHECKS_DIR)/clock_tree.log \
 		|| { grep -v '^\[INFO' $(CHECKS_DIR)/clock_tree.log | tail -n 20; exit 1; }

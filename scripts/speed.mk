@@ -1,0 +1,48 @@
+# SLACK BY PATH CLASS
+# Tables for a run record from a sign-off timing run: slack by class from its timing folder, then the
+# worst path of each class timed again on the same layout and parasitics, with the SRAM read leads and
+# clock chains at the slow corner. The defaults are release 1.2's layout under the 133 MHz limits.
+SPEED_DIR ?= build/speed1
+SPEED_TIMING ?= $(SPEED_DIR)/out/timing
+SPEED_PARASITICS ?= $(SPEED_DIR)/out/parasitics
+SPEED_DEF ?= build/lp/layout/nuc.def
+SPEED_SDC ?= constraints/nuc_133_func.sdc
+SPEED_CTS_LOG ?= build/lp/flow/cts.log
+SPEED_STA ?= openroad
+SPEED_THREADS ?= 4
+SPEED_PATHS := $(SPEED_DIR)/paths
+
+.PHONY: speed-timing speed-classes speed-paths
+
+# Sign-off's timing check on release 1.2's layout, with release 1.3's configuration pointed at it. The
+# check fails on setup; the run is kept when its timing tables are there.
+speed-timing: | build
+	mkdir -p $(SPEED_DIR)
+	sed -e 's#build/133/synth/#build/eco1/synth/#' -e 's#build/133/layout/#build/lp/layout/#g' \
+		signoff/nuc_133.toml > $(SPEED_DIR)/nuc_133.toml
+	grep -q '^def = "build/lp/layout/nuc.def"$$' $(SPEED_DIR)/nuc_133.toml
+	signoff run $(SPEED_DIR)/nuc_133.toml --only timing --out $(SPEED_DIR)/out -j 4 > $(SPEED_DIR)/timing.log 2>&1; \
+		grep -a '^PASS  slack\|^FAIL  slack' $(SPEED_DIR)/timing.log \
+		&& test -s $(SPEED_TIMING)/func/slow_1p08V_125C/sta.tsv
+
+speed-classes: | build
+	mkdir -p $(SPEED_PATHS)
+	python3 scripts/slack_classes.py $(SPEED_TIMING) --srams --paths $(SPEED_PATHS)/worst_paths.tsv \
+		> $(SPEED_PATHS)/classes.rst
+	cat $(SPEED_PATHS)/classes.rst
+
+# The SRAM chains' fitted stage and wire delays are the ones that the clock tree step printed
+speed-paths: speed-classes
+	fit=$$(sed -n 's/^sram clock: chains take \([0-9.]*\) ns a stage and \([0-9.]*\) ns a millimetre$$/\1 \2/p' \
+		$(SPEED_CTS_LOG)); \
+	test -n "$$fit" || { echo "speed paths: no chain fit in $(SPEED_CTS_LOG)"; exit 1; }; \
+	for corner in slow fast; do \
+		SPEED_CORNER=$$corner SPEED_DEF=$(SPEED_DEF) SPEED_SDC=$(SPEED_SDC) \
+		SPEED_SPEF=$$(ls $(SPEED_PARASITICS)/$${corner}_*.spef) SPEED_PATHS=$(SPEED_PATHS)/worst_paths.tsv \
+		SPEED_CHAIN_STAGE=$${fit% *} SPEED_CHAIN_WIRE=$${fit#* } \
+		$(SPEED_STA) -no_init -threads $(SPEED_THREADS) -exit scripts/class_paths.tcl \
+			> $(SPEED_PATHS)/class_paths_$$corner.log 2>&1 \
+		&& grep -q '^class paths: done' $(SPEED_PATHS)/class_paths_$$corner.log \
+		|| { grep -v '^\[INFO' $(SPEED_PATHS)/class_paths_$$corner.log | tail -n 20; exit 1; }; \
+		sed -n '/^class paths: /,$$p' $(SPEED_PATHS)/class_paths_$$corner.log | grep -v '^\[INFO'; \
+	done
