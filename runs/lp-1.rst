@@ -99,6 +99,13 @@ and 3,226 clock buffers in red, over the die and its ten SRAMs. The gates and
 their trees follow the registers of the stage columns and of the front and
 output units at the ends of the strip.
 
+.. image:: lp-1-routed.png
+   :width: 640
+
+Release 1.2's routed layout (``make lp-picture``, the build of run
+signoff-6), without the power grid: the ten SRAMs in the two rows, the stage
+columns between them, and the routing over the logic strip in the middle.
+
 Structure
 ---------
 
