@@ -8,7 +8,7 @@ export SHIFT_SDC_FILE = $(NUC_ROOT)/constraints/nuc_133_shift.sdc
 
 # CLOCK TREE
 # The first levels below the root are moved to split their long wires (flow/133/trunk.tcl)
-export CLOCK_TRUNK_LEVELS ?= 2
+export CLOCK_TRUNK_LEVELS ?= 3
 export POST_CTS_TCL = $(NUC_ROOT)/flow/133/post_cts.tcl
 
 # SRAM CLOCKS
@@ -17,4 +17,4 @@ export POST_CTS_TCL = $(NUC_ROOT)/flow/133/post_cts.tcl
 # the chain falls short of SRAM_READ_LEAD.
 export SRAM_CLOCK_LEAD ?= 1.0
 export SRAM_CHAIN_SPAN ?= 1000
-export SRAM_READ_LEAD ?= 1.05
+export SRAM_READ_LEAD ?= 1.15

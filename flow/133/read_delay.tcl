@@ -1,6 +1,6 @@
 # READ REGISTER CLOCKS
 # Where an SRAM's own clock chain can't reach its lead, the registers that take its read data straight
-# from its pins get their clock later by a buffer or two in front of their clock pins, on each leaf net
+# from its pins get their clock later through one to four buffers in front of their clock pins, on each leaf net
 # apart. Their paths onward lose the same time, and the repair that follows sees them.
 set read_lead $::env(SRAM_READ_LEAD)
 set block [ord::get_db_block]
@@ -29,7 +29,8 @@ foreach sram [$block getInsts] {
     }
   }
 
-  # One buffer per leaf net that falls short, a second where one is not enough
+  # A buffer delays a leaf net by some 0.17 ns at the slow corner, so the far SRAMs' registers take
+  # up to four
   dict for {net_name members} $groups {
     set shortfall 0.0
     foreach member $members {
@@ -39,7 +40,7 @@ foreach sram [$block getInsts] {
       continue
     }
     set pins [lmap member $members {get_pins [[[lindex $member 0] getInst] getName]/CLK}]
-    set count [expr {$shortfall > 0.18 ? 2 : 1}]
+    set count [expr {min(4, int(ceil($shortfall / 0.17)))}]
     for {set i 0} {$i < $count} {incr i} {
       set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name read_delay -net_name read_delay]
       set_dont_touch $buffer

@@ -1,8 +1,44 @@
+# ROOT CHAIN
+# Where the tree builder takes the clock from its pin at the die's lower edge to the middle of the core
+# through a chain of single repeaters, the pin's buffer drives the chain's last buffer directly, as in
+# release 1.2. At the grade's period the builder may instead join far branches in twos from the pin on,
+# and then there is no chain.
+set block [ord::get_db_block]
+set chain {}
+set net [$block findNet clk]
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    break
+  }
+  lappend chain $inst
+  set net [[$inst findITerm X] getNet]
+}
+if {[llength $chain] >= 3} {
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  foreach inst [lrange $chain 1 end-1] {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  [$last findITerm A] connect [[$first findITerm X] getNet]
+  puts "trunk: [expr {[llength $chain] - 2}] repeaters taken out between [$first getName] and [$last getName]"
+}
+
 # ROOT BUFFER
-# At the grade's period the tree builder joins far branches in twos from the clock pin on, and leaves a
-# small buffer at the pin to drive the first pair. The strongest buffer there brings the mean insertion
-# delay back to that of release 1.1, in place of release 1.2's step that took a repeater out of a chain.
-set root [[ord::get_db_block] findInst clkbuf_0_clk]
+# Where the builder joins far branches in twos, it leaves a small buffer at the pin to drive the first
+# pair. The strongest buffer there takes about 160 ps off the mean insertion delay at the slow corner.
+set root [$block findInst clkbuf_0_clk]
 if {$root eq "NULL"} {
   utl::error FLW 941 "trunk: no buffer clkbuf_0_clk at the clock pin"
 }
