@@ -8,6 +8,8 @@ the first review of the plan. Rows S1 to S3 come from a second reading of the
 plan and the requirements. Rows E1 to E5 come from reading ECO 1, the bounded
 write stream, before it was designed. Rows P1 to P5 come from reading the
 request for release 1.2, the same function at lower power, before the work.
+Rows G1 to G5 come from reading the request for release 1.3, release 1.2's
+block as a 133 MHz grade in the same slot, before the work.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +237,66 @@ request for release 1.2, the same function at lower power, before the work.
        rebuilt by ``make signoff``, whose ``rebuilt`` check of ``nuc``
        compares its LEF, Liberty and pin list with the committed ones.
      - ``.ci/run`` (``make ci``, layout lane).
+   * - G1
+     - The read lead is worked out from the SRAM's access time in the
+       library. The 5% derate on the access alone adds 0.37 ns to the lead
+       that every SRAM read needs at 7.5 ns (run speed-1, lead needed with
+       the derated and the plain access), so a clock plan without it misses
+       on every read.
+     - serious
+     - The lead is taken with the derated access, the path after it, the
+       read register's setup time, the uncertainty and the derate on the
+       clock paths that the SRAM and its register do not share. On release
+       1.2's layout that is 0.85 to 0.93 ns over the register mean (run
+       speed-1), and the SRAM clock chains aim at about 1.0 ns.
+     - sign-off's slack check of ``nuc_133`` in the sign-off run of the four
+       releases (run signoff-7).
+   * - G2
+     - The tree may not give the front SRAMs their lead. Their clock pins
+       lie about 2.1 mm west of the clock pin (x = 2,626 um). On release
+       1.2's layout their reads miss by 0.23 ns at 7.5 ns, and the earliest
+       clock that the tree can give them still leaves them 0.22 ns short
+       (run speed-1).
+     - serious
+     - A later clock on the read registers where the tree falls short
+       (``flow/133/read_delay.tcl``): the front pair's ``row_word`` and
+       ``above2_word``, and a stage's ``a_word`` or ``b_word`` if its chain
+       stops short. They load on every clock from ungated branches, and the
+       paths that start at them kept +0.86 ns or more at 7.5 ns (run
+       speed-1).
+     - run speed-1 (the earliest arrival that the tree can give each SRAM
+       clock); sign-off's slack check of ``nuc_133`` in the sign-off run of
+       the four releases (run signoff-7).
+   * - G3
+     - Earlier SRAM clocks, later read registers and a tree built for
+       7.5 ns move the mean ``clk`` arrival, and with it the port arcs of
+       the Liberty views, away from the arrival on which the SoC closed its
+       timing.
+     - serious
+     - The mean ``clk`` arrival stays within 50 ps of release 1.1's (run
+       signoff-5) at the slow and the fast corner: 1.637 to 1.737 ns and
+       0.702 to 0.802 ns over all registers, 1.627 to 1.727 ns and 0.710 to
+       0.810 ns at the port registers.
+     - the two ``clock_arrival`` goals of ``nuc_133``
+       (``signoff/nuc_133.toml``) in the sign-off run of the four releases
+       (run signoff-7); the port-register window of the clock-tree report
+       (``make r133-clock-tree``).
+   * - G4
+     - A workload run at release 1.2's 9.0 ns gives the power of a 111 MHz
+       part. The ``clk`` domain switches 20% more often at 7.5 ns, so the
+       170 mW goal would be judged on a figure that is too low.
+     - serious
+     - The design file of release 1.3 sets ``clk`` to 7.5 ns, and
+       ``nuc_133`` has no ``[power]`` table, so sign-off measures the
+       workload as for release 1.2 (typical corner, functional mode, the
+       whole ``test=workload`` run) at the grade's clocks.
+     - ``clk`` of 7.5 ns in ``eco/design_133.json``, which sign-off's bench,
+       gate-level run and power check of ``nuc_133`` read in the sign-off
+       run of the four releases (run signoff-7).
+   * - G5
+     - The kit's extra DRC rules, which sign-off leaves out at this size,
+       are run before release 1.3's layout exists, on release 1.2's layout
+       or a trial, and their verdict is taken for the release.
+     - minor
+     - The extra-rule run goes on release 1.3's final routed layout only.
+     - ``make r133-drc-extra``, recorded as run drc-ex-2.
