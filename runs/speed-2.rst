@@ -68,18 +68,21 @@ but at 0.814 ns fast, 12 ps over it. Sizing up the root buffer had moved the
 slow corner 160 ps and the fast one only 48 ps, so a change to the tree's
 cells could not bring the fast corner in without taking the slow one out.
 We split each register's arrival into the delays of the tree's cells and of
-its wires (``build/133/decomp``, an OpenSTA session on sign-off's
-parasitics):
+its wires (``make clock-split``, ``scripts/clock_split.tcl``: an OpenSTA
+session on sign-off's parasitics that walks each register's clock path back
+to the port). The t3 figures came from an earlier form of the same script on
+t3's layout, which was not kept; the script gives release 1.2's figures
+again to the picosecond, and release 1.3's are those of the final layout.
 
-=====================  ======  ======  =====  =====
-mean over registers    1.2     t3      1.2    t3
-                       slow    slow    fast   fast
-=====================  ======  ======  =====  =====
-arrival ns             1.702   1.716   0.757  0.814
-cells ns               1.501   1.464   0.595  0.609
-wires ns               0.201   0.253   0.162  0.205
-wire below level 2 ns  0.029   0.076
-=====================  ======  ======  =====  =====
+=====================  =====  =====  =====  =====  =====  =====
+mean over registers    1.2    t3     1.3    1.2    t3     1.3
+                       slow   slow   slow   fast   fast   fast
+=====================  =====  =====  =====  =====  =====  =====
+arrival ns             1.702  1.716  1.661  0.757  0.814  0.754
+cells ns               1.501  1.464  1.462  0.595  0.609  0.591
+wires ns               0.201  0.253  0.199  0.162  0.205  0.163
+wire into depth 2 ns   0.029  0.076  0.047
+=====================  =====  =====  =====  =====  =====  =====
 
 The 50 ps of extra wire sit on the nets from the first tree level to the
 second, which run about a millimetre from buffers placed next to their

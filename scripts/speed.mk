@@ -46,3 +46,24 @@ speed-paths: speed-classes
 		|| { grep -v '^\[INFO' $(SPEED_PATHS)/class_paths_$$corner.log | tail -n 20; exit 1; }; \
 		sed -n '/^class paths: /,$$p' $(SPEED_PATHS)/class_paths_$$corner.log | grep -v '^\[INFO'; \
 	done
+
+# CLOCK ARRIVAL SPLIT
+# The mean clk arrival over the registers, split into the tree's cell and wire delays and the wire by
+# depth, at both corners, on a routed DEF with sign-off's parasitics
+SPLIT_DEF ?= build/133/layout/nuc.def
+SPLIT_PARASITICS ?= build/signoff/nuc_133/parasitics
+SPLIT_SDC ?= constraints/nuc_133_func.sdc
+SPLIT_DIR ?= build/133/split
+
+.PHONY: clock-split
+
+clock-split: | build
+	mkdir -p $(SPLIT_DIR)
+	for corner in slow fast; do \
+		SPLIT_CORNER=$$corner SPLIT_DEF=$(SPLIT_DEF) SPLIT_SDC=$(SPLIT_SDC) \
+		SPLIT_SPEF=$$(ls $(SPLIT_PARASITICS)/$${corner}_*.spef) \
+		$(SPEED_STA) -no_init -threads 2 -exit scripts/clock_split.tcl > $(SPLIT_DIR)/$$corner.log 2>&1 \
+		&& grep -q '^clock split: done' $(SPLIT_DIR)/$$corner.log \
+		|| { grep -v '^\[INFO' $(SPLIT_DIR)/$$corner.log | tail -n 5; exit 1; }; \
+		grep '^clock split: ' $(SPLIT_DIR)/$$corner.log; \
+	done
