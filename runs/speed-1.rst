@@ -363,3 +363,13 @@ Not checked
   805 um, so its figures for 1.4 to 3.0 mm are an extrapolation.
 * The class rules were written for release 1.2's names. Release 1.3's netlist
   was not read, so its names must be checked against the ``other`` row.
+
+Power at 7.5 ns
+---------------
+
+``make speed-power`` runs sign-off's power check on the same layout with
+the bench at the grade's clock (the design file of release 1.3). Release
+1.2's layout draws 162.89 mW on the workload at 7.5 ns, against 135.91 mW at
+9.0 ns (run signoff-6), so the goal of 170 mW leaves release 1.3 about 7 mW
+for faster cells, its own clock plan and repair.
+

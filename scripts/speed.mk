@@ -12,15 +12,22 @@ SPEED_STA ?= openroad
 SPEED_THREADS ?= 4
 SPEED_PATHS := $(SPEED_DIR)/paths
 
-.PHONY: speed-timing speed-classes speed-paths
+.PHONY: speed-timing speed-power speed-classes speed-paths
 
-# Sign-off's timing check on release 1.2's layout, with release 1.3's configuration pointed at it. The
-# check fails on setup; the run is kept when its timing tables are there.
-speed-timing: | build
+# Sign-off's power check on release 1.2's layout with the bench's workload at 7.5 ns
+speed-power: $(SPEED_DIR)/nuc_133.toml
+	signoff run $(SPEED_DIR)/nuc_133.toml --only power --out $(SPEED_DIR)/power -j 4 > $(SPEED_DIR)/power.log 2>&1
+	grep -a 'power_mw=' $(SPEED_DIR)/power.log
+
+# Release 1.3's configuration pointed at release 1.2's synthesized netlist and layout
+$(SPEED_DIR)/nuc_133.toml: signoff/nuc_133.toml | build
 	mkdir -p $(SPEED_DIR)
-	sed -e 's#build/133/synth/#build/eco1/synth/#' -e 's#build/133/layout/#build/lp/layout/#g' \
-		signoff/nuc_133.toml > $(SPEED_DIR)/nuc_133.toml
-	grep -q '^def = "build/lp/layout/nuc.def"$$' $(SPEED_DIR)/nuc_133.toml
+	sed -e 's#build/133/synth/#build/eco1/synth/#' -e 's#build/133/layout/#build/lp/layout/#g' $< > $@
+	grep -q '^def = "build/lp/layout/nuc.def"$$' $@
+
+# Sign-off's timing check on release 1.2's layout. The check fails on setup; the run is kept when its
+# timing tables are there.
+speed-timing: $(SPEED_DIR)/nuc_133.toml
 	signoff run $(SPEED_DIR)/nuc_133.toml --only timing --out $(SPEED_DIR)/out -j 4 > $(SPEED_DIR)/timing.log 2>&1; \
 		grep -a '^PASS  slack\|^FAIL  slack' $(SPEED_DIR)/timing.log \
 		&& test -s $(SPEED_TIMING)/func/slow_1p08V_125C/sta.tsv
