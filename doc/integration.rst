@@ -31,6 +31,15 @@ and pin list under ``views/lp/``. It replaces release 1.1 in the same slot:
 outline, pins and pin order are release 1.1's, and its clock arrives at the
 registers within 50 ps of release 1.1's (Clocks).
 
+Release 1.3 is release 1.2's block as a 133 MHz grade (Clocks and port
+budgets). ``make r133-views`` writes the same files from its own routed
+layout into ``build/133/views``, and ``make r133-views-update`` commits its
+LEF, both Liberty files and the pin list under ``views/133/``. The GDS, both
+netlists, the SPEF files and the SDC of each mode stay in ``build/133/views``.
+Release 1.3 drops into release 1.2's slot. Its outline, pins and pin order
+are release 1.2's, and sign-off's ``frozen`` check holds them to release
+1.2's routed layout.
+
 .. list-table::
    :header-rows: 1
 
@@ -92,6 +101,25 @@ worst hold at an input, clk            1.12 ns          0.54 ns
 The hold figure includes the block's own clock latency, so the SoC must hold
 inputs on ``clk`` up to 1.12 ns after the clock edge at the pin.
 
+Release 1.2's and release 1.3's models are written the same way. Their
+minimum periods (the ``minimum_period`` arcs of the committed Liberty files
+under ``views/lp/`` and ``views/133/``, held to the rebuilt ones by runs
+signoff-6 and signoff-7) are:
+
+=====================  ===============  ===============
+Figure                 slow             fast
+=====================  ===============  ===============
+clk, release 1.2       7.86 ns          3.31 ns
+clk, release 1.3       7.46 ns          3.09 ns
+pclk, release 1.2      3.47 ns          1.58 ns
+pclk, release 1.3      4.25 ns          1.88 ns
+=====================  ===============  ===============
+
+At the slow corner the ``clk`` figure is the period less sign-off's setup
+slack (9.0 ns less 1.143 ns for release 1.2, 7.5 ns less 0.044 ns for release
+1.3), so release 1.3's model meets its 7.5 ns by the same thin margin as the
+block.
+
 The views check (``scripts/check_views.py``) holds the LEF, both models, the
 routed netlist, the DEF, the pin list and the floorplan to each other: ports,
 directions and bus widths, the LEF size against the die, every pin against
@@ -146,10 +174,10 @@ routed layout.
 Clocks and port budgets
 -----------------------
 
-``clk`` is 111 MHz and ``pclk`` 50 MHz, asynchronous to each other. The block
-was signed off with these budgets, each the share of the clock period that the
-SoC takes outside the pin, for input and output alike, with 0.27 ns of setup
-and 0.05 ns of hold uncertainty:
+In releases 1.0 to 1.2 ``clk`` is 111 MHz and ``pclk`` 50 MHz, asynchronous
+to each other. The block was signed off with these budgets, each the share of
+the clock period that the SoC takes outside the pin, for input and output
+alike, with 0.27 ns of setup and 0.05 ns of hold uncertainty:
 
 ==========================================  =======  ============  ==========
 Ports                                       Mode     Clock         Budget
@@ -165,6 +193,25 @@ every functional port                       shift    40 ns         10.0 ns
 The specification gives the first four. The scan ports in function and the
 functional ports in shift have budgets of our own, so that every path from
 and to them is timed.
+
+Release 1.3 runs ``clk`` at 133 MHz (7.5 ns at the slow corner) with the same
+uncertainty, and ``pclk`` stays at 50 MHz. Its budgets rest on the assumption
+that the SoC's side of each ``clk`` port scales with the clock, so every
+budget keeps about its share of the period. APB keeps its 9 ns of ``pclk``,
+and the shift mode is that of the earlier releases.
+
+====================================================  =============  =============
+Interface                                             9.0 ns budget  7.5 ns budget
+====================================================  =============  =============
+pixel in and out (``pix_in_*``, ``pix_out_*``)        3.6 ns         3.0 ns
+read and write streams (``s_axis_*``, ``m_axis_*``)   4.9 ns         4.09 ns
+APB (``apb_*``, on ``pclk``)                          9.0 ns         9.0 ns
+scan ports in function (``scan_in*``, ``scan_out*``)  4.9 ns         4.09 ns
+====================================================  =============  =============
+
+The crossings between ``clk`` and ``pclk`` in both directions and the paths
+from ``rst_n`` and ``presetn`` are bounded with ``set_max_delay`` to one
+``clk`` period, 7.5 ns in release 1.3 against 9.0 ns in the earlier releases.
 
 The project's clock-tree report (``make clock-tree-routed``, on the routed
 layout with the views' parasitics, run signoff-3) gives, midway between early
@@ -204,6 +251,27 @@ clock-tree reports, release 1.2's from run signoff-6. Release 1.1's tree
 spreads wider (1.34 to 2.37 ns at slow) because of the ECO's clock hookup
 (the ECO notes); release 1.2's spans 1.60 to 1.81 ns.
 
+Release 1.3 is held to the same arrival, 50 ps either side of release 1.1's
+means of run signoff-5: 1.637 to 1.737 ns slow and 0.702 to 0.802 ns fast
+over all registers (sign-off's goals), and 1.627 to 1.727 ns slow and 0.710
+to 0.810 ns fast at the port registers (``make r133-clock-tree``).
+
+=================================  =======  ===========  ===========  ==========
+mean ``clk`` arrival               corner   release 1.1  release 1.3  difference
+=================================  =======  ===========  ===========  ==========
+registers, sign-off                slow     1.687 ns     1.661 ns     -26 ps
+registers, sign-off                fast     0.752 ns     0.754 ns     +2 ps
+port registers, clock-tree report  slow     1.677 ns     1.699 ns     +22 ps
+port registers, clock-tree report  fast     0.760 ns     0.802 ns     +42 ps
+=================================  =======  ===========  ===========  ==========
+
+Release 1.3's figures come from run signoff-7 and its clock-tree report. The
+port registers' mean at the fast corner lies 8 ps inside its window. The SRAM
+clock pins lead the register mean by 0.73 ns at the slow corner and 0.33 ns
+at the fast one, and the registers that read the SRAMs are clocked up to
+0.55 ns after the mean, so release 1.3's tree spans 1.47 to 2.22 ns at slow
+(*Dugite-NUC release 1.3*, SRAM clocks and reads).
+
 In functional use the SoC must tie ``test_mode`` and ``scan_en`` low. In scan
 shift it must hold ``test_mode`` and ``scan_en`` high and run ``clk`` and
 ``pclk`` in phase at 25 MHz. The 16 chains run from ``scan_in[i]`` to
@@ -212,8 +280,8 @@ flip-flops through a lockup latch (``scan_lockup_15_0``), which adds no clock
 to its length. All chains shift together, so each pattern takes as many
 shift clocks as the longest chain has flip-flops, while the response of the
 pattern before is shifted out. Release 1.1 keeps the ECO's 79 new flip-flops
-on chain 2, which then sets the shift time. Release 1.2 stitches all its
-flip-flops anew, so its chains are balanced again.
+on chain 2, which then sets the shift time. Releases 1.2 and 1.3 stitch all
+their flip-flops anew, so their chains are balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +308,12 @@ flip-flops anew, so its chains are balanced again.
      - 940
      - 37.60 us
      - ``build/lp/flow/3_scan_chains.rpt``, ``make lp-scan-shift`` (run signoff-6)
+   * - 1.3
+     - 939 on seven chains, 940 on nine (15,033)
+     - 940
+     - 37.60 us
+     - ``build/133/flow/3_scan_chains.rpt``, ``make r133-scan-shift`` (run
+       signoff-7)
 
 Power
 -----
@@ -261,7 +335,15 @@ on the layer.
 The bench's workload draws 144 mW at the typical corner in releases 1.0 and
 1.1 (144.49 mW for release 1.1, runs signoff-5 and signoff-6), and 135.91 mW
 in release 1.2 (run signoff-6), of which the ten SRAMs draw 47.4 mW in each. Glitch power is not
-counted.
+counted. Release 1.3 is measured the same way at its own clocks (``clk`` at
+7.5 ns, ``pclk`` at 20 ns), and may draw at most 170 mW.
+
+Release 1.3 draws 162.72 mW on the workload at 7.5 ns (run signoff-7),
+within its 170 mW, of which the ten SRAMs draw 56.8 mW. Release 1.2's
+layout, measured the same way at 7.5 ns, draws 162.89 mW (run speed-1's
+configuration), so the rise over release 1.2's 135.91 mW is the faster clock
+(*Dugite-NUC release 1.3*, Power by group). The feed rule above was measured
+at 249 mW, so it holds for release 1.3 too.
 
 Resets and latency
 ------------------
@@ -330,12 +412,15 @@ write beats and the frame does not commit.
 Open items
 ----------
 
-The block is not signed off, in either release. ``make signoff`` ends
-``SIGNOFF OPEN`` for release 1.0 (runs signoff-3 and signoff-5) and for
-release 1.1 (run signoff-5), and a release run ``SIGNOFF FAIL``, each on the
-one mutant item below. Release 1.1's draw over the modules that ECO 1 leaves
-unchanged is release 1.0's, with the same figures and survivors, and
-``make eco-mutant-proofs`` runs the same proofs on its patched RTL.
+The block is not signed off in any of its four releases. ``make signoff``
+ends ``SIGNOFF OPEN`` for release 1.0 (runs signoff-3 and signoff-5 to
+signoff-7), release 1.1 (runs signoff-5 to signoff-7), release 1.2 (runs
+signoff-6 and signoff-7) and release 1.3 (run signoff-7), and a release run
+``SIGNOFF FAIL``, each on the one mutant item below. Release 1.1's draw over
+the modules that ECO 1 leaves unchanged is release 1.0's, with the same
+figures and survivors, and ``make eco-mutant-proofs`` runs the same proofs on
+its patched RTL. Releases 1.2 and 1.3 have release 1.1's RTL and bench, so
+their draw and survivors are release 1.1's.
 
 * Mutants: the benches catch 24 of 30 mutants drawn over all modules against
   a bar of 26 (19 of 20 in control logic against 14). No test within the
@@ -348,6 +433,9 @@ unchanged is release 1.0's, with the same figures and survivors, and
   for it. Runs mutants-1 and mutants-2 record the attempts (figures from
   commit 09f9b5f's testbench on the frozen RTL).
 * The kit's extra DRC rules are left out of sign-off at this size, as at a
-  release. Run drc-ex-1 found no marker in the four of their six parts that
-  finished. The front-end part and the LU.c part did not finish within
-  5 hours, so they are unchecked.
+  release. On release 1.0, run drc-ex-1 found no marker in the four of their
+  six parts that finished. The front-end part and the LU.c part did not
+  finish within 5 hours, so they are unchecked. They were not run on
+  releases 1.1 and 1.2. On release 1.3 their run (run drc-ex-2, ``make
+  r133-drc-extra``) was stopped unfinished after 83 minutes, so they are
+  unchecked there too.

@@ -459,6 +459,9 @@ acknowledge handshake of ``u_apb``, the held address, write data and read data
 under it, and the main domain's reset state into ``pclk``, each through a
 two-flop synchronizer.
 
+Release 1.3, the 133 MHz grade, runs ``clk`` at 7.5 ns. Nothing else in this
+specification changes for it.
+
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer of its own domain. ``test_mode`` bypasses the synchronizers and
 opens every clock gate through its test enable.

@@ -33,4 +33,14 @@ lp-1       release 1.2 trials,  +1.147    0.00      +0.040     n/a       n/a    
 signoff-6  clean checkout,      +1.163    0.00      +0.065     1         0      release 1.0
            three releases       +0.994    0.00      +0.067     n/a       0      release 1.1 (ECO 1)
                                 +1.143    0.00      +0.068     n/a       0      release 1.2, 135.91 mW, 1.618 cells
+speed-1    timing at 7.5 ns     -0.357    -94.95    +0.068     n/a       n/a    release 1.2's layout; 412 SRAM reads
+                                                                                 and 43 stage paths miss
+speed-2    release 1.3 trials,  +0.044    0.00      +0.054     n/a       0      t17: clk arrival 1.661 / 0.754 ns
+           routed
+signoff-7  clean checkout,      +1.163    0.00      +0.065     1         0      release 1.0
+           four releases        +0.994    0.00      +0.067     n/a       0      release 1.1 (ECO 1)
+                                +1.143    0.00      +0.068     n/a       0      release 1.2, 135.91 mW, 1.618 cells
+                                +0.044    0.00      +0.054     n/a       0      release 1.3, 162.72 mW, 1.625 cells
+drc-ex-2   extra DRC rules,     n/a       n/a       n/a        n/a       0      main rules clean; extra rules
+           release 1.3                                                            stopped unfinished after 83 min
 =========  ===================  ========  ========  =========  ========  =====  ====================================
