@@ -20,7 +20,7 @@ the end, and the make call ended at 09:57 with exit 2 for the stopped run.
 We ran ``signoff run signoff/nuc_eco1.toml -j 7 --record`` by hand in the
 same clone, on the same build, from 09:25.
 
-.. eco1 rerun result goes here
+It ended at 10:44 with exit 0, with release 1.1's figures of run signoff-6.
 
 Verdicts
 --------
@@ -28,6 +28,7 @@ Verdicts
 ::
 
     SIGNOFF OPEN nuc (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+    SIGNOFF OPEN nuc_eco1 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
     SIGNOFF OPEN nuc_lp (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
     SIGNOFF OPEN nuc_133 (not signed off): 30 passed; open: mutants; not applicable: levels, faults, record
 
@@ -91,7 +92,10 @@ Figures
      - 24 of 30 / 19 of 20
      - 24 of 30 / 19 of 20
 
-Release 1.0's and 1.2's figures equal those of run signoff-6. The project's
+Release 1.0's, 1.1's and 1.2's figures equal those of run signoff-6
+(release 1.1: 144.49 mW, +0.994 ns setup, +0.067 ns hold, mean arrival
+1.687 / 0.752 ns, IR drop 0.102% / 0.068%, 86,776 placed cells, 24 of 30
+mutants with the same survivors). The project's
 own checks passed on all four layouts in the make call: the equivalence
 proofs of the synthesized netlist and of the routed netlists (exit 0 each),
 fanout (release 1.3: 31 loads), scan shift through every chain, the
