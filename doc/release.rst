@@ -58,3 +58,12 @@ of every run, and the long test on three full frames. The fanout check
 (``make fanout-routed``) passes on the routed DEF. Sign-off does not pass
 while an item stands on the pending list, and ``signoff run --release``
 applies the release bars, under which nothing may be open.
+
+The kit's extra DRC rules are not part of sign-off's verdict: its own
+release bar leaves them out above 10,000 cells. Their own run on this layout
+(run drc-ex-1) found no marker in four of their six parts. The front-end part
+and the LU.c part each ran over five hours on a core of their own without
+finishing and are unchecked. Sign-off runs the whole extra deck as one flat
+job on one core that writes its report only at the end (run drc-ex-2), so one
+run would take over eleven hours by estimate, longer than any run here is
+given, and they are not run again.

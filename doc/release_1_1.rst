@@ -86,3 +86,11 @@ Run signoff-5 gives both verdicts; the README and the integration notes'
 Open items list what stays open. Release 1.1 opens no item that release 1.0
 does not: its one open item is the same mutant figure, with the same six
 survivors, as a ``tool:`` row of its own in ``signoff/pending``.
+
+The kit's extra DRC rules are unchecked on the ECO layout. Sign-off's own
+release bar leaves them out above 10,000 cells. On release 1.0 their
+front-end part and their LU.c part each ran over five hours on a core of
+their own without finishing (run drc-ex-1), and sign-off runs the whole
+extra deck as one flat job on one core that writes its report only at the
+end (run drc-ex-2), so one run would take over eleven hours by estimate,
+longer than any run here is given. They are not run again.

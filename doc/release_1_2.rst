@@ -120,7 +120,13 @@ Open and unchecked
 * ``mutants`` stays open for release 1.2 as for release 1.1, on its own
   ``tool:`` row in ``signoff/pending``: the same draw, 24 of 30 caught, with
   the same survivors, which ``make eco-mutant-proofs`` proves on this RTL.
-* The kit's extra DRC rules were not run on release 1.2's layout.
+* The kit's extra DRC rules are unchecked on this layout. Sign-off's own
+  release bar leaves them out above 10,000 cells. On release 1.0 their
+  front-end part and their LU.c part each ran over five hours on a core of
+  their own without finishing (run drc-ex-1), and sign-off runs the whole
+  extra deck as one flat job on one core that writes its report only at the
+  end (run drc-ex-2), so one run would take over eleven hours by estimate,
+  longer than any run here is given. They are not run again.
 * In run signoff-6 the ``nuc_lp`` sign-off was run by hand after the three
   side by side ran out of memory; ``make signoff`` now runs two at a time
   and has not yet been run so from a clean checkout.

@@ -285,10 +285,14 @@ Open and unchecked
   own ``tool:`` row (``nuc_133:mutants:all`` in ``signoff/pending``): the
   same draw, 24 of 30 caught, with the same survivors, which ``make
   eco-mutant-proofs`` proves on this RTL.
-* The kit's extra DRC rules stay out of sign-off. Their run on release 1.3's
-  routed layout (``make r133-drc-extra``, run drc-ex-2) was stopped
-  unfinished after 83 minutes, when the sign-off of run signoff-7 needed its
-  memory, so they are unchecked.
+* The kit's extra DRC rules are unchecked on this layout. Sign-off's own
+  release bar leaves them out above 10,000 cells. On release 1.0 their
+  front-end part and their LU.c part each ran over five hours on a core of
+  their own without finishing (run drc-ex-1), and sign-off runs the whole
+  extra deck as one flat job on one core that writes its report only at the
+  end (run drc-ex-2), so one run would take over eleven hours by estimate,
+  longer than any run here is given. They are not run again. Their run on release 1.3's routed layout (``make
+  r133-drc-extra``, run drc-ex-2) was stopped unfinished after 83 minutes.
 * The SPEF corners scale only the capacitance (12% up at the slow corner,
   12% down at the fast one) and keep the resistance nominal, as sign-off
   builds its corners. The setup slack of +0.044 ns has not been checked
