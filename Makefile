@@ -77,6 +77,7 @@ SIGNOFF_STEPS := model rom lint mutant-proofs synth equivalence checks
 include tools/views.mk
 include scripts/views.mk
 include eco/eco.mk
+include d640/d640.mk
 include tools/eco.mk
 include tools/lp.mk
 include flow/lp.mk

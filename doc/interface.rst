@@ -23,7 +23,8 @@ error. Configuration registers are reset by ``rst_n`` to the values given.
      - ``ID``
      - RO
      - 31:0
-     - 0x4E55_4302 (release 1.1; 0x4E55_4301 in release 1.0)
+     - 0x4E55_4302 (release 1.1; 0x4E55_4301 in release 1.0, 0x4E55_4320
+       in nuc_640)
      - block identifier and revision
    * - 0x004
      - ``CTRL``
@@ -65,13 +66,13 @@ error. Configuration registers are reset by ``rst_n`` to the values given.
      - ``EXP_WIDTH``
      - RW
      - 11:0
-     - 1280
-     - expected line width in pixels (0 reads as 2048)
+     - 1280 (640 in nuc_640)
+     - expected line width in pixels (0 reads as 2048, as 1024 in nuc_640)
    * - 0x020
      - ``EXP_HEIGHT``
      - RW
      - 11:0
-     - 1024
+     - 1024 (512 in nuc_640)
      - expected frame height in lines
    * - 0x040 + 4i
      - ``WEIGHT[i]``, i = 0 to 14
@@ -365,3 +366,66 @@ Where requests meet
      - the owed count is cleared and the beat starts the next frame
    * - a start beat at the FIFO head while hunting and ``pix_in_fv`` is high
      - the beat is dropped
+
+Derivative nuc_640
+------------------
+
+The derivative nuc_640 has the ports, registers and timing of release 1.1
+for lines of at most 1024 pixels. The width ``W`` is even, from 16 to 1024
+pixels, and the height is from 2 to 4095 rows as before. Its ``ID`` and the
+reset values of ``EXP_WIDTH`` and ``EXP_HEIGHT`` are its own (see Registers).
+
+The write stream's row bound ``W_b`` is the frame's ``EXP_WIDTH``, and
+``H_b`` its ``EXP_HEIGHT``, as in release 1.1.
+``FRAME_SIZE`` reports a width of at most 1024. At and beyond each limit the
+ports show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``rst_n``
+     - every register reads its reset value, with nuc_640's values for
+       ``ID``, ``EXP_WIDTH`` and ``EXP_HEIGHT``. A 640x512 frame that keeps
+       the input timing limits meets the geometry check without a register
+       write, and its bounds are 640 by 512
+   * - ``EXP_WIDTH`` written as 0 (any value whose bits 11:0 are zero)
+     - reads back as 1024, and the frame's geometry check and ``W_b`` use
+       1024
+   * - ``EXP_WIDTH`` written from 1 to 4095
+     - reads back as written
+   * - lines of exactly 1024 pixels, ``EXP_WIDTH`` 1024
+     - processed normally. Every row has 1024 pixels at the pixel output and
+       1024 write beats with ``tlast`` on the 1024th (``x = 1023``). The last
+       beat of the frame carries the commit bit if no other error occurs.
+       ``FRAME_SIZE`` reads width 1024 and ``STATUS`` shows no ``GEOMETRY``
+   * - a line of 1026 pixels, ``EXP_WIDTH`` 1024 (or written as 0)
+     - pixels 0 to 1023 of the line are taken and pixels 1024 and 1025 are
+       ignored. They use no read beat, get no write beat and leave no pixel
+       at the output, so ``pix_out_lv`` is high for 1024 clocks in that row.
+       ``GEOMETRY`` is set at pixel ``(1023, y)`` of the first such line,
+       because the line goes on past ``EXP_WIDTH``. That pixel and every
+       later pixel of the frame are frozen and ``nobeat``, and the read side
+       drops beats up to the next ``tuser[0]`` beat without ``RD_SYNC``.
+       Every row within ``H_b`` still carries 1024 write beats with
+       ``tlast`` on the 1024th. No beat carries the commit bit,
+       ``WR_OVERFLOW`` is not set and ``LAST_FRAME`` reads 0. If the line is
+       the frame's first, ``FRAME_SIZE`` reads width 1024. The next frame
+       that keeps the limits is processed as usual
+   * - a line of 1026 pixels, ``EXP_WIDTH`` 1026
+     - as for ``EXP_WIDTH`` 1024, except that ``GEOMETRY`` is set at pixel
+       ``(1023, 0)``, because no line is taken with more than 1024 pixels,
+       fewer than ``EXP_WIDTH``
+   * - ``EXP_WIDTH`` from 1025 to 4095, any frame
+     - ``GEOMETRY`` at the last pixel taken of the frame's first line, and no
+       commit beat. ``W_b`` cuts no row, so each row carries a write beat
+       for every pixel taken, 1024 at most
+   * - write stream row bound
+     - a row carries a beat for each of its first ``min(W_b, 1024)`` pixels
+       taken, never more than 1024, with ``tlast`` on the last of them. With
+       ``W_b`` at 1024 a row of 1024 pixels or more carries exactly 1024
+       beats and none is left out for the bound. With ``W_b`` below the
+       width of a line, the row is cut at ``W_b`` as in release 1.1, and
+       ``GEOMETRY`` is set at pixel ``(W_b - 1, y)`` of the first line
+       longer than ``W_b``

@@ -527,3 +527,100 @@ reads.
   their vias closed Metal2 to Metal4 every 151.2 um, and global routing
   overflowed on 9,348 edges.
 * Signals route on Metal2 to Metal5.
+
+Derivative nuc_640
+------------------
+
+The derivative nuc_640 is the block for a 640x512 microbolometer array at
+60 Hz. It has release 1.1's function, ECO 1 included, for lines of at most
+1024 pixels. It is made from release 1.2, which keeps that function and is
+laid out for low power at 111 MHz, and it becomes release 2.0 of the block
+once closed. Ports, clocks, port budgets, registers and the stage count are
+the block's.
+
+Each line memory holds one line at two pixels a word, so 512 words cover
+1024 pixels. Every stage has two RM_IHPSG13_1P_512x64_c2_bm_bist (RAM A and
+RAM B) and the front end two RM_IHPSG13_1P_512x32_c2_bm_bist, 1.360 mm2 of
+SRAM in all against release 1.0's 2.392 mm2. The macros take 9-bit
+addresses, and the column counters of every unit are 10 bits wide. The count
+of owed read beats is 22 bits wide, which holds the pixels of the largest
+frame (1024 by 4095).
+
+The RTL is release 1.1's patched RTL with a patch of its own and a wrapper for
+each of the two macros. It builds into a copy of its own, as ECO 1's does.
+
+Limits
+~~~~~~
+
+Every rule that release 1.1 ties to 2048 pixels moves to 1024. The reset
+values of ``EXP_WIDTH`` and ``EXP_HEIGHT`` change with the array, because a
+width of 1280 would abort every frame of the 640x512 array for ``GEOMETRY``
+until software writes the register. ``u_pix_in`` holds a shadow of both
+registers, which resets to the same values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - release 1.1
+     - nuc_640
+   * - width ``W`` (even)
+     - 16 to 2048 pixels
+     - 16 to 1024 pixels
+   * - ``EXP_WIDTH`` written with bits 11:0 zero
+     - stored and read as 2048
+     - stored and read as 1024
+   * - pixels of a line that are taken
+     - the first 2048
+     - the first 1024
+   * - a line longer than the limit, ``EXP_WIDTH`` at the limit
+     - ``GEOMETRY`` at pixel 2047
+     - ``GEOMETRY`` at pixel 1023
+   * - write stream row bound ``W_b``
+     - ``EXP_WIDTH``, 0 counting as 2048
+     - ``EXP_WIDTH``, 0 counting as 1024
+   * - ``EXP_WIDTH`` after ``rst_n``
+     - 1280
+     - 640
+   * - ``EXP_HEIGHT`` after ``rst_n``
+     - 1024
+     - 512
+   * - ``ID``
+     - 0x4E55_4302
+     - 0x4E55_4320
+
+A line ends at its 1024th pixel even while ``pix_in_lv`` stays high, and the
+pixels after it are ignored. They reach neither the pixel output nor either
+stream. With ``EXP_WIDTH`` at 1024 such a line sets ``GEOMETRY`` at its
+1024th pixel, because the line goes on past the expected width. An
+``EXP_WIDTH`` above 1024 can be written and reads back as written, but no
+line taken can reach it, so every frame then sets ``GEOMETRY`` at the last
+pixel of its first line. A row of the write stream never carries more than
+1024 beats. *Dugite-NUC interface* gives the outcome of each case at the
+ports.
+
+The low byte of ``ID`` is 0x20 for release 2.0. Releases 1.0 to 1.3 count
+revisions in it (0x01, then 0x02 from release 1.1 on), and 0x20 stands well
+apart from that count.
+
+What stays
+~~~~~~~~~~
+
+* Heights from 2 to 4095 rows, and every rule on the height and on the line
+  timing.
+* The formats and the arithmetic.
+* Every other register with its reset value, and the errors and their
+  outcomes.
+* K = 4 stages and the latency ``L = 4*T + 113``, against the target of
+  ``5*T + 320``.
+* The write stream's bounds ``W_b`` and ``H_b`` and the rules that go with
+  them, with the new value for a written 0.
+
+Floorplan and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own slot in the SoC, a strip between the ISP to the
+north and the frame-buffer DMA to the south. Its die is four times as wide as
+it is high, at 63% starting utilization of the standard cells with scan flops
+plus the SRAMs, as release 1.0's. The outline is derived below from the first
+synthesis and is fixed at the derivative's RTL freeze.
