@@ -85,6 +85,8 @@ include flow/lp_checks.mk
 include tools/r133.mk
 include flow/133.mk
 include flow/133_checks.mk
+include tools/d640.mk
+include flow/640.mk
 include scripts/speed.mk
 
 # Files that a stage writes beside its database, which later rules read

@@ -624,3 +624,95 @@ north and the frame-buffer DMA to the south. Its die is four times as wide as
 it is high, at 63% starting utilization of the standard cells with scan flops
 plus the SRAMs, as release 1.0's. The outline is derived below from the first
 synthesis and is fixed at the derivative's RTL freeze.
+
+* Cells at the first synthesis (RTL of commit 7d65c26, run d640-synth-1):
+  70,633 standard cells and the ten SRAMs, with 14,996 registers and
+  1.312 mm2 of cell area. Scan flops add 0.218 mm2, so 1.530 mm2 of cells
+  enter the floorplan, about as many as in release 1.0.
+* Core area = (1.530 mm2 of cells + 1.360 mm2 of SRAM) / 0.63 = 4.587 mm2.
+* The core height is snapped to whole rows (281 rows, 1,062.18 um) and the
+  width to the site grid, 4,318.56 um. The die adds release 1.0's margin of
+  10.08 um in x and 11.34 um in y: 4,338.72 by 1,084.86 um, 4.707 mm2, at
+  3.999:1.
+* The SRAM rows are the block's. RAM A of every stage and front RAM 1 stand
+  along the north edge (R0), RAM B and front RAM 2 along the south edge (MX).
+  Every signal pin of these macros lies on its bottom edge, so all of them
+  face the central band. The macros are 191.34 um high, which leaves a band
+  of 679.50 um between the rows and 659.50 um between the pin keep-outs.
+* Along each long edge the five macros take 3,554.56 um and leave 764.00 um
+  for the two end columns and the four gaps. Release 1.0's rules, with end
+  regions as wide as a square that holds one of their units (about 250 um
+  west and 345 um east) and 60 um at least east of each SRAM pair, would
+  need 4,402 um. The derivative keeps the 60 um gap and sizes the end
+  columns by their pins and their logic alone.
+
+The columns, west to east, with each SRAM pair at the west end of its
+column:
+
+======  ==========  =========  =========================================================
+Column  Width (um)  Density    What sets the width
+======  ==========  =========  =========================================================
+west    228.00      53.8%      logic of ``u_pix_in``, ``u_rd_stream``, ``u_apb`` and
+                               ``u_regs`` (130,395 um2) at the stage density, above the
+                               199 um that the APB pins need
+front   476.64      14.9%      front RAM width plus the 60 um gap
+stage0  861.60      53.8%      equal logic density with the other stages
+stage1  862.56      53.8%      equal logic density with the other stages
+stage2  862.08      53.8%      equal logic density with the other stages
+stage3  855.84      53.9%      equal logic density with the other stages
+east    171.84      35.3%      the 68 pins of the write stream, above the 113 um that
+                               the logic of ``u_out`` needs
+======  ==========  =========  =========================================================
+
+* Each end column is as high as the core, and its units lie next to their
+  own pins. The APB pins (83 at 1.92 um, with 20 um of clearance at each
+  end) stand at the west end of the north edge, the read stream (67 pins,
+  169 um) at the west end of the south edge and the raw pixels in the middle
+  of the west edge. ``u_out`` reaches from its write stream on the south edge
+  to the corrected pixels at the east end of the north edge.
+* The stage gaps come out at 77 to 78 um, and stage 3's gap opens into the
+  east column, which gives 240.80 um of free edge at the east end. The gaps
+  carry the stage's cells nearest the next stage and the wires from the band
+  to the far side of the macro rows.
+* The clock and reset pins sit in stage 1's gap (2,363.20 to 2,441.28 um),
+  the gap nearest the middle of the south edge. The pin order is the block's.
+* The cells take 53.9% of the core that the SRAMs and their keep-outs leave,
+  against 47.8% in release 1.0, because the SRAMs take 30% of the core
+  instead of 38%. Placement aims at a density of 0.62, a little above the
+  56% that the stage regions hold once their channels are taken off.
+* The power grid is release 1.2's on the new outline. Metal1 rails join
+  TopMetal1 straps over the whole block, which are its supply pins, and
+  Metal5 straps cross each SRAM's Metal4 supply pins. Nothing is drawn on
+  TopMetal2. The flow's static estimate at 169 mW gives 0.68% of drop on VDD
+  and 0.57% on VSS.
+
+The clock keeps release 1.2's gate merge and tree plan, and the SRAM clocks
+are hung on the built tree on chains of their own. The lead follows from the
+512-word macros at 9.0 ns:
+
+* A read leaves the macro at most 6.73 ns after its clock at the slow corner,
+  7.07 ns with the 5% derate. After the capture register's setup and the
+  0.27 ns of uncertainty, a read keeps about 1.4 ns plus the lead.
+* At the fast corner a read takes at least 2.35 ns, so a lead of up to about
+  2 ns keeps the read registers' hold.
+* Data, address and enables must hold for up to 1.22 ns after the SRAM clock
+  at the slow corner and 0.48 ns at the fast corner. A register launches
+  about 0.33 ns after its own clock at the slow corner, so a lead of about
+  0.95 ns meets the slow corner's hold without delay cells.
+* Setup at the SRAM inputs is negative, and the paths into them start at
+  registers.
+
+We therefore aim the chains at a lead of 1.0 ns over the registers' mean
+arrival at the slow corner. Where a chain falls short, hold repair covers the
+rest with both corners loaded.
+
+We checked the middle channel before the first detailed route (runs
+d640-place-1 and d640-route-1):
+
+* At placement the floorplan check's map of the band reads 4 to 6 tenths of
+  the free area in every bin of the stage columns, most of them 5.
+* At global route the band of each stage column takes 17% of the Metal2
+  tracks, 23 to 26% of Metal3, 14 to 16% of Metal4 and 18 to 28% of Metal5,
+  well under what the router's adjustments leave. No gcell edge overflows.
+  The tightest gcell, in the middle of the band near the core's centre, is at
+  91% of what detailed routing can fill.

@@ -162,7 +162,11 @@ def solve_columns(columns, core_width, core_height):
         free_width = core_width - sum(pinned.values())
         logic = sum(c["logic_area"] for c in free)
         blocked = sum(c["blocked_area"] for c in free)
-        density = logic / (free_width * core_height - blocked)
+        room = free_width * core_height - blocked
+        if not free or room <= 0:
+            sys.exit("floorplan: the columns' least widths take %.0f um of a core %.0f um wide"
+                     % (sum(pinned.values()), core_width))
+        density = logic / room
         widths = {}
         for column in free:
             widths[column["name"]] = (column["logic_area"] / density + column["blocked_area"]) / core_height
@@ -230,8 +234,23 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--sram-lef", required=True, nargs="+")
     parser.add_argument("--pin-order", default=str(PIN_ORDER))
+    parser.add_argument("--wide-sram", default=WIDE_SRAM, help="SRAM master of the stages' RAM A and RAM B")
+    parser.add_argument("--narrow-sram", default=NARROW_SRAM, help="SRAM master of the front end's two RAMs")
+    parser.add_argument("--core", nargs="+", default=FROZEN_CORE, metavar="SIZE",
+                        help="fixed core width and height in um, or 'derive' to size it from this netlist")
+    parser.add_argument("--end-columns", choices=("square", "pins"), default="square",
+                        help="least width of the end regions: their pins and a square of one unit, or their pins alone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.core == ["derive"]:
+        args.core = None
+    elif args.core is not FROZEN_CORE:
+        try:
+            args.core = tuple(float(size) for size in args.core)
+        except ValueError:
+            args.core = ()
+        if len(args.core) != 2:
+            parser.error("--core takes a width and a height in um, or 'derive'")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -251,7 +270,10 @@ def main():
     if faults:
         sys.exit("floorplan: %s: %s" % (args.pin_order, ", ".join(faults)))
 
-    for master in (WIDE_SRAM, NARROW_SRAM):
+    wide_sram, narrow_sram = args.wide_sram, args.narrow_sram
+    for master in (wide_sram, narrow_sram):
+        if master not in sram_sizes:
+            sys.exit("floorplan: no LEF given holds %s" % master)
         if sram_pin_edges.get(master) != {"bottom"}:
             sys.exit("floorplan: %s has signal pins on %s, expected the bottom edge only"
                      % (master, sorted(sram_pin_edges.get(master, []))))
@@ -277,23 +299,23 @@ def main():
     # SRAMS BY ROLE
     srams = {}
     for master, name in cells:
-        if master not in (WIDE_SRAM, NARROW_SRAM):
+        if master not in (wide_sram, narrow_sram):
             continue
         unit = unit_of(name)
-        if unit.startswith("u_stage[") and master == WIDE_SRAM:
+        if unit.startswith("u_stage[") and master == wide_sram:
             ram = re.search(r"[./]u_ram_([ab])[./]", name)
             if not ram:
                 sys.exit("floorplan: stage SRAM %s is neither RAM A nor RAM B" % name)
             srams[(unit, ram.group(1))] = (master, name)
-        elif unit == "u_front" and master == NARROW_SRAM:
+        elif unit == "u_front" and master == narrow_sram:
             srams.setdefault(("u_front", "list"), []).append(name)
         else:
             sys.exit("floorplan: SRAM %s (%s) has no place in the plan" % (name, master))
     front = sorted(srams.pop(("u_front", "list"), []))
     if len(front) != 2:
         sys.exit("floorplan: u_front holds %d SRAMs, expected 2" % len(front))
-    srams[("u_front", "a")] = (NARROW_SRAM, front[0])
-    srams[("u_front", "b")] = (NARROW_SRAM, front[1])
+    srams[("u_front", "a")] = (narrow_sram, front[0])
+    srams[("u_front", "b")] = (narrow_sram, front[1])
     stages = sorted({u for u, _ in srams if u.startswith("u_stage[")}, key=lambda u: int(u[8:-1]))
     for stage in stages:
         if (stage, "a") not in srams or (stage, "b") not in srams:
@@ -312,10 +334,10 @@ def main():
     margin_y = snap_up(CORE_MARGIN, ROW_HEIGHT)
     core_height = snap(die_height - 2 * margin_y, ROW_HEIGHT)
     core_width = snap(core_target / core_height, SITE_WIDTH)
-    if FROZEN_CORE:
+    if args.core:
         print("core at %.0f%% of this netlist: %.2f x %.2f um; the frozen core stays %.2f x %.2f um"
-              % (100 * UTILIZATION, core_width, core_height, FROZEN_CORE[0], FROZEN_CORE[1]))
-        core_width, core_height = FROZEN_CORE
+              % (100 * UTILIZATION, core_width, core_height, args.core[0], args.core[1]))
+        core_width, core_height = args.core
     die_width = core_width + 2 * margin_x
     die_height = core_height + 2 * margin_y
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
@@ -357,7 +379,7 @@ def main():
             if not column["owner"]:
                 pins_width = west_pin_span if column["name"] == "west" else east_pin_span
                 unit_square = math.sqrt(column["logic_area"] / len(column["units"]) / logic_density)
-                column["min_width"] = max(pins_width, unit_square)
+                column["min_width"] = max(pins_width, unit_square) if args.end_columns == "square" else pins_width
         widths, logic_density = solve_columns(columns, core_width, core_height)
 
     x = core[0]
