@@ -43,3 +43,16 @@ d640-lint: $(D640_SRC)/rtl.applied
 d640-reset-x: $(D640_SRC)/rtl.applied
 	$(MAKE) --no-print-directory reset-x RTL_FILES="$(D640_RTL_FILES)" FOURSTATE_DIR=$(D640_DIR)/fourstate \
 		FOURSTATE_SRAM_MODELS="$(D640_SRAM_MODELS)"
+
+# LONG TEST
+# Three whole 640x512 frames at the reset values of EXP_WIDTH and EXP_HEIGHT, latency on every pixel and beat.
+# The bench opens build/longtest/ below the folder that it runs in, so it runs in run/, where that path
+# leads back to the derivative's own folder.
+.PHONY: d640-longtest
+
+d640-longtest: $(D640_SRC)/rtl.applied $(D640_SRC)/tb.applied
+	mkdir -p $(D640_DIR)/longtest/run/build
+	ln -sfn ../.. $(D640_DIR)/longtest/run/build/longtest
+	$(MAKE) --no-print-directory longtest LONGTEST_DIR=$(D640_DIR)/longtest LONGTEST_RUN_DIR=$(D640_DIR)/longtest/run \
+		LONGTEST_TB_DIR=$(D640_SRC)/tb LONGTEST_RTL="$(D640_RTL_FILES)" LONGTEST_ARRAY=nuc_640 \
+		LONGTEST_SRAM_MODELS="$(D640_SRAM_MODELS)"

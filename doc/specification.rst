@@ -608,6 +608,8 @@ What stays
 
 * Heights from 2 to 4095 rows, and every rule on the height and on the line
   timing.
+  The line period taken after ``rst_n``, for a frame of a single line, is
+  still 1296 clocks.
 * The formats and the arithmetic.
 * Every other register with its reset value, and the errors and their
   outcomes.

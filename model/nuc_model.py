@@ -58,6 +58,64 @@ class Config:
         return writes
 
 
+# RELEASES
+# What tells the releases apart at the ports: the ID, the longest line that the
+# line memories hold, and the reset values of EXP_WIDTH and EXP_HEIGHT. Config's
+# own defaults are release 1.0's and 1.1's reset values.
+
+class Release(NamedTuple):
+    name: str
+    ident: int
+    max_width: int
+    reset_width: int
+    reset_height: int
+
+    def reset_config(self):
+        """The configuration registers as rst_n leaves them."""
+        return Config(exp_width=self.reset_width, exp_height=self.reset_height)
+
+    def stored_width(self, data):
+        """EXP_WIDTH as it reads back after a write of data; 0 stands for the longest line."""
+        width = data & 0xFFF
+        return self.max_width if width == 0 else width
+
+    def width_bound(self, exp_width):
+        """The write stream's row bound W_b for an EXP_WIDTH."""
+        return self.max_width if exp_width == 0 else exp_width
+
+    def taken_width(self, line):
+        """Pixels of a line that enter the block; those beyond the longest line are ignored."""
+        return min(line, self.max_width)
+
+    def row_beats(self, config, line):
+        """Write beats of a row of a line of the given length."""
+        return min(self.width_bound(config.exp_width), self.taken_width(line))
+
+    def width_error(self, config, line):
+        """x of the pixel at which a line of the given length sets GEOMETRY, or None.
+
+        A line longer than its bound is found at the bound's last pixel, which
+        still continues, and a shorter one at the last pixel taken. A line
+        longer than the longest line is always too long.
+        """
+        if line == self.width_bound(config.exp_width) and line <= self.max_width:
+            return None
+        return self.row_beats(config, line) - 1
+
+    def keeps_geometry(self, config, line, height):
+        """A frame of lines of one length passes the geometry check."""
+        return self.width_error(config, line) is None and height == config.exp_height and height > 1
+
+    def check_width(self, width):
+        if width > self.max_width:
+            raise ValueError(f"{self.name} takes lines of at most {self.max_width} pixels, not {width}")
+
+
+RELEASE_1_0 = Release("release 1.0", 0x4E55_4301, 2048, 1280, 1024)
+RELEASE_1_1 = Release("release 1.1", 0x4E55_4302, 2048, 1280, 1024)
+NUC_640 = Release("nuc_640", 0x4E55_4320, 1024, 640, 512)
+
+
 # FRONT END
 
 class Side(NamedTuple):
@@ -196,7 +254,7 @@ def as_frame(values, low, high, name):
 
 
 def process_frame(config, raw, read, stages=4, nobeat=None, frozen=None, aborted=None,
-                  started=True, errors=()):
+                  started=True, errors=(), release=None):
     """One frame of H x W pixels through the front end, the stages and the output.
 
     read holds the read-stream offset, prev_raw and hist of every pixel (ignored
@@ -210,6 +268,8 @@ def process_frame(config, raw, read, stages=4, nobeat=None, frozen=None, aborted
     aborted for geometry, and from release 1.1 on the block offers no beat
     beyond the bounds. The fields are not cut to match, so such a frame is not
     modelled beat for beat.
+
+    A release, if given, refuses lines longer than it can hold.
     """
     raw = as_frame(raw, 0, (1 << 14) - 1, "raw")
     offset = as_frame(read.offset, -(1 << 15), (1 << 15) - 1, "offset")
@@ -220,6 +280,8 @@ def process_frame(config, raw, read, stages=4, nobeat=None, frozen=None, aborted
         raise ValueError("read fields and raw differ in size")
     if stages < 1:
         raise ValueError("at least one stage")
+    if release is not None:
+        release.check_width(shape[1])
 
     nobeat = np.zeros(shape, dtype=bool) if nobeat is None else np.array(nobeat, dtype=bool)
     frozen = np.zeros(shape, dtype=bool) if frozen is None else np.array(frozen, dtype=bool)
@@ -285,7 +347,7 @@ class FrameRun(NamedTuple):
     result: FrameResult
 
 
-def run_frames(config, raws, read, stages=4, faults=None):
+def run_frames(config, raws, read, stages=4, faults=None, release=None):
     """Frames in sequence with the DMA's buffer swap.
 
     The DMA reads back what the last committed frame wrote, so a frame without
@@ -295,7 +357,7 @@ def run_frames(config, raws, read, stages=4, faults=None):
     runs = []
     for number, raw in enumerate(raws):
         fault = faults[number] if faults else {}
-        result = process_frame(config, raw, read, stages=stages, **fault)
+        result = process_frame(config, raw, read, stages=stages, release=release, **fault)
         runs.append(FrameRun(read, result))
         if result.committed:
             read = ReadFields(result.offset, result.raw, result.hist)

@@ -342,12 +342,92 @@ def test_full_width_frames_run_quickly():
     assert time.perf_counter() - start < 5
 
 
+# RELEASE LIMITS
+
+def test_default_config_is_the_reset_of_releases_1_0_and_1_1():
+    assert model.RELEASE_1_0.reset_config() == model.Config()
+    assert model.RELEASE_1_1.reset_config() == model.Config()
+    assert (model.RELEASE_1_0.ident, model.RELEASE_1_1.ident) == (0x4E55_4301, 0x4E55_4302)
+
+
+def test_derivative_resets_to_its_array():
+    reset = model.NUC_640.reset_config()
+    assert (reset.exp_width, reset.exp_height) == (640, 512)
+    assert model.NUC_640.keeps_geometry(reset, 640, 512)
+    assert not model.RELEASE_1_1.keeps_geometry(model.RELEASE_1_1.reset_config(), 640, 512)
+    idents = {release.ident for release in (model.RELEASE_1_0, model.RELEASE_1_1, model.NUC_640)}
+    assert len(idents) == 3
+
+
+@pytest.mark.parametrize("release, longest", [(model.RELEASE_1_1, 2048), (model.NUC_640, 1024)])
+def test_width_zero_stands_for_the_longest_line(release, longest):
+    assert release.stored_width(0) == longest
+    assert release.stored_width(0x1000) == longest
+    assert release.stored_width(640) == 640
+    assert release.width_bound(0) == longest
+    assert release.width_bound(1000) == 1000
+    assert release.taken_width(longest + 2) == longest
+    assert release.taken_width(longest) == longest
+    config = model.Config(exp_width=0, exp_height=4)
+    assert release.keeps_geometry(config, longest, 4)
+    assert not release.keeps_geometry(config, longest + 2, 4)
+    assert not release.keeps_geometry(config, longest - 2, 4)
+    assert not release.keeps_geometry(config, longest, 5)
+    assert not release.keeps_geometry(model.Config(exp_width=longest + 2, exp_height=4), longest + 2, 4)
+    assert not release.keeps_geometry(model.Config(exp_width=longest, exp_height=1), longest, 1)
+
+
+@pytest.mark.parametrize("exp_width, line, beats, error", [
+    (1024, 1024, 1024, None), (0, 1024, 1024, None), (0, 1026, 1024, 1023), (1024, 1026, 1024, 1023),
+    (1026, 1026, 1024, 1023), (1025, 1024, 1024, 1023), (4095, 640, 640, 639), (640, 1024, 640, 639),
+    (640, 638, 638, 637), (639, 640, 639, 638), (640, 640, 640, None),
+])
+def test_derivative_lines_at_and_beyond_the_limit(exp_width, line, beats, error):
+    config = model.Config(exp_width=exp_width)
+    assert model.NUC_640.row_beats(config, line) == beats
+    assert model.NUC_640.width_error(config, line) == error
+
+
+def test_release_1_1_lines_at_the_limit():
+    config = model.Config(exp_width=0)
+    assert model.RELEASE_1_1.width_error(config, 2048) is None
+    assert model.RELEASE_1_1.width_error(config, 2050) == 2047
+    assert model.RELEASE_1_1.width_error(model.Config(), 1282) == 1279
+    assert model.RELEASE_1_1.row_beats(model.Config(), 2048) == 1280
+
+
+def test_derivative_takes_lines_of_1024_and_refuses_longer():
+    raw, read = noisy_frame(4, 1024, 12)
+    limited = model.process_frame(ENABLED, raw, read, stages=2, release=model.NUC_640)
+    free = model.process_frame(ENABLED, raw, read, stages=2)
+    assert (limited.offset == free.offset).all() and limited.stat_count == free.stat_count
+
+    raw, read = noisy_frame(4, 1026, 12)
+    with pytest.raises(ValueError):
+        model.process_frame(ENABLED, raw, read, stages=2, release=model.NUC_640)
+    with pytest.raises(ValueError):
+        model.run_frames(ENABLED, [raw], read, stages=2, release=model.NUC_640)
+    model.process_frame(ENABLED, raw, read, stages=2, release=model.RELEASE_1_1)
+
+
 # REPLAY VECTORS
 
-def test_replay_vectors_are_current():
-    runs = make_vectors.replay()
-    for name, text in make_vectors.vector_files(runs).items():
-        assert (make_vectors.OUTPUT / name).read_text() == text, name
+@pytest.mark.parametrize("width", sorted(make_vectors.LAYOUTS))
+def test_replay_vectors_are_current(width):
+    layout = make_vectors.LAYOUTS[width]
+    runs = make_vectors.replay(layout)
+    for name, text in make_vectors.vector_files(runs, layout).items():
+        assert (layout.output / name).read_text() == text, name
     for earlier, later in zip(runs, runs[1:]):
         assert (later.read.offset == earlier.result.offset).all()
         assert (later.read.prev_raw == earlier.result.raw).all()
+
+
+def test_derivative_replay_is_its_own():
+    layout = make_vectors.LAYOUTS[640]
+    assert layout.output != make_vectors.OUTPUT
+    assert layout.config.exp_width == 640 and layout.header.endswith("--width 640")
+    result = make_vectors.replay(layout)[0].result
+    assert result.raw.shape == (make_vectors.HEIGHT, 640)
+    assert (result.offset == 32767).any() and (result.offset == -32768).any()
+    assert (result.pix_out == 65535).any() and (result.pix_out == 0).any()

@@ -2,6 +2,7 @@
 # Both run outside the sign-off bench. The rules that name the simulator are in tools/.
 LONGTEST_DIR := build/longtest
 LONGTEST_FRAMES ?= 3
+LONGTEST_ARRAY ?= 1.0
 LONGTEST_BLANKING ?= 240
 LONGTEST_RTL ?= $(RTL_FILES)
 LONGTEST_TB_DIR ?= tb
@@ -18,10 +19,12 @@ include tools/scan.mk
 
 # LONG TEST
 # Full 1280x1024 frames at the nominal line period, each reading what the one before wrote.
+# LONGTEST_ARRAY=nuc_640 gives the derivative's 640x512 frames at the reset bounds.
 # The model's data is written at every run and never committed.
 longtest-vectors: | build
 	mkdir -p $(LONGTEST_DIR)
-	python3 scripts/longtest_vectors.py --out $(LONGTEST_DIR) --frames $(LONGTEST_FRAMES) > $(LONGTEST_DIR)/vectors.log
+	python3 scripts/longtest_vectors.py --out $(LONGTEST_DIR) --frames $(LONGTEST_FRAMES) --array $(LONGTEST_ARRAY) \
+		> $(LONGTEST_DIR)/vectors.log
 	cat $(LONGTEST_DIR)/vectors.log
 
 # The bench reads its vectors from build/longtest/ below the folder that it runs in
