@@ -16,6 +16,23 @@ nuc,setup_slack_ns,1.16313
 nuc,synth_cells,70602
 nuc,timed_endpoints,70383
 nuc,wire_length_um,4.43325e+06
+nuc_133,bench_clocks_per_1000_pixels,1000
+nuc_133,bench_latency_clocks,5297
+nuc_133,bench_line_period_clocks,1296
+nuc_133,cell_area_um2,1.62493e+06
+nuc_133,core_area_um2,6.21966e+06
+nuc_133,die_area_um2,6.35915e+06
+nuc_133,excepted_endpoints,142
+nuc_133,exceptions,11
+nuc_133,hold_slack_ns,0.053874
+nuc_133,latency_over_five_lines_clocks,-1183
+nuc_133,max_delays_ns,7.5
+nuc_133,period_ns,7.5
+nuc_133,power_mw,162.72
+nuc_133,setup_slack_ns,0.043708
+nuc_133,synth_cells,71403
+nuc_133,timed_endpoints,67084
+nuc_133,wire_length_um,4.50357e+06
 nuc_eco1,bench_clocks_per_1000_pixels,1000
 nuc_eco1,bench_latency_clocks,5297
 nuc_eco1,bench_line_period_clocks,1296
