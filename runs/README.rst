@@ -43,6 +43,8 @@ signoff-7     clean checkout,      +1.163    0.00      +0.065     1         0   
                                    +0.044    0.00      +0.054     n/a       0      release 1.3, 162.72 mW, 1.625 cells
 drc-ex-2      extra DRC rules,     n/a       n/a       n/a        n/a       0      main rules clean; extra rules
               release 1.3                                                            stopped unfinished after 83 min
+signoff-8     nuc_133 recorded     +0.044    0.00      +0.054     n/a       0      release 1.3, 162.72 mW; rows of
+                                                                                   runs/signoff.csv
 d640-synth-1  synthesis, nuc_640   -1.80     -861.9    not timed  none      none   1.312 cells, 1.360 SRAM
 d640-place-1  nuc_640 placement,   +1.209    0.00      +0.088     none      n/a    1.601 cells, 1.360 SRAM; slack
               tree, global route                                                   at global route, wires estimated

@@ -22,6 +22,13 @@ same clone, on the same build, from 09:25.
 
 It ended at 10:44 with exit 0, with release 1.1's figures of run signoff-6.
 
+Under ``--record`` the record check does not apply, and the figures went
+into the clone's ``runs/signoff.csv``. Those of ``nuc_133`` were not
+committed, so a ``make signoff`` without ``--record`` from a clean clone of
+commit 6ea05c3 to 21d5f23 fails ``nuc_133``'s record check (``runs/signoff.csv
+has no row for nuc_133``) and exits 2, with every other check as below.
+Commit 1806812 adds them, from the ``--record`` run of run signoff-8.
+
 Verdicts
 --------
 
