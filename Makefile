@@ -87,6 +87,7 @@ include flow/133.mk
 include flow/133_checks.mk
 include tools/d640.mk
 include flow/640.mk
+include flow/640_checks.mk
 include scripts/speed.mk
 
 # Files that a stage writes beside its database, which later rules read
@@ -167,25 +168,28 @@ SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 # Release 1.0 first, then ECO 1 on its routed layout (release 1.1), then releases 1.2 and 1.3 on release
-# 1.0's floorplan, each with its own configuration
+# 1.0's floorplan and the derivative nuc_640 on its own, each with its own configuration
 ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views eco-longtest eco-clock-tree
 
 # Releases 1.2 and 1.3 have release 1.1's RTL and bench, so eco-longtest, eco-reset-x and eco-mutant-proofs
 # cover their RTL
 LP_SIGNOFF_STEPS := lp-layout lp-floorplan-check lp-checks lp-views lp-clock-tree
 R133_SIGNOFF_STEPS := r133-layout r133-floorplan-check r133-checks r133-views r133-clock-tree
+D640_SIGNOFF_STEPS := d640-lint d640-mutant-proofs d640-longtest d640-layout d640-floorplan-check d640-checks d640-views d640-clock-tree
 
-# Two sign-off runs go side by side, each with its own cores and log, and then the other two: a run's own
-# process holds about 10 GB, and three side by side ran out of memory. The last lines of each log follow.
-signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(R133_SIGNOFF_STEPS)
+# The sign-off runs go in three rounds with nothing beside them: two side by side, each with its own cores
+# and log, then the next two, then the derivative's alone on the cores of both. A run's own process holds
+# about 10 GB, and three side by side ran out of memory. The last lines of each log follow.
+signoff: $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS) $(R133_SIGNOFF_STEPS) $(D640_SIGNOFF_STEPS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_eco1.log 2>&1 & eco_run=$$!; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_lp.log 2>&1; lp=$$?; \
 	wait $$eco_run; eco=$$?; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc.log 2>&1 & nuc_run=$$!; \
 	signoff run $(R133_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-nuc_133.log 2>&1; r133=$$?; \
 	wait $$nuc_run; nuc=$$?; \
-	for config in nuc nuc_eco1 nuc_lp nuc_133; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
-	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0 && test $$r133 -eq 0
+	signoff run $(D640_CONFIG) -j $$(( 2 * $(SIGNOFF_CORES) )) $(SIGNOFF_FLAGS) > build/signoff-nuc_640.log 2>&1; d640=$$?; \
+	for config in nuc nuc_eco1 nuc_lp nuc_133 nuc_640; do grep -a -v '^        note' build/signoff-$$config.log | tail -n 40; done; \
+	test $$nuc -eq 0 && test $$eco -eq 0 && test $$lp -eq 0 && test $$r133 -eq 0 && test $$d640 -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) build/rom build/equivalence build/signoff-bench build/signoff-early

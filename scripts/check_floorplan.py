@@ -129,9 +129,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+", help="flow settings; a later file overrides an earlier one")
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--report")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um that the layout and the floorplan must keep")
+    parser.add_argument("--macros", nargs="+", help="the only SRAM masters that the floorplan may place")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.floorplan).read_text())
@@ -164,8 +167,15 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     failures.check(3.9 <= ratio <= 4.1, "die aspect ratio %.3f is not 4:1" % ratio)
+    if args.outline:
+        held = [0.0, 0.0] + args.outline
+        failures.check(all(abs(a - b) < 1e-3 for a, b in zip(die, held)) and
+                       all(abs(a - b) < 1e-3 for a, b in zip(plan["die"], held)),
+                       "die %s or the floorplan's %s is not the fixed outline %s" % (die, plan["die"], held))
     lines.append("die %.2f x %.2f um (%.3f mm2, %.3f:1), core %.2f x %.2f um"
                  % (die[2], die[3], die[2] * die[3] / 1e6, ratio, core[2] - core[0], core[3] - core[1]))
+    if args.outline:
+        lines.append("fixed outline %.2f x %.2f um" % tuple(args.outline))
 
     # MACROS
     sram_boxes = []
@@ -174,6 +184,10 @@ def main():
         if not failures.check(name in components, "SRAM %s is missing" % sram["name"]):
             continue
         comp = components[name]
+        if args.macros:
+            failures.check(comp["master"] == sram["master"] and comp["master"] in args.macros,
+                           "SRAM %s is %s, the floorplan has %s and allows only %s"
+                           % (sram["name"], comp["master"], sram["master"], " or ".join(args.macros)))
         failures.check(comp["status"] in ("FIXED", "FIRM"), "SRAM %s is %s, not fixed" % (sram["name"], comp["status"]))
         failures.check(comp["orient"] == ORIENTATION[sram["orient"]],
                        "SRAM %s is %s, the floorplan has %s" % (sram["name"], comp["orient"], sram["orient"]))
@@ -304,9 +318,10 @@ def main():
             failures.check(gap[0] < um(placed["x"]) < gap[1], "pin %s is outside the clock gap %s" % (name, gap))
 
     # ROUTING LAYERS AND GRID
-    config = Path(args.config).read_text()
+    configs = [Path(path).read_text() for path in args.config]
     for variable, layer in zip(("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"), ROUTING_LAYERS):
-        setting = re.search(r"^export %s\s*\??=\s*(\S+)" % variable, config, re.M)
+        settings = [s for s in (re.search(r"^export %s\s*\??=\s*(\S+)" % variable, c, re.M) for c in configs) if s]
+        setting = settings[-1] if settings else None
         failures.check(setting is not None and setting.group(1) == layer, "%s is not %s" % (variable, layer))
     above = design["wire_layers"] & {"TopMetal1", "TopMetal2"}
     failures.check(not above, "signal wires on %s" % sorted(above))

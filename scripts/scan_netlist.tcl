@@ -15,7 +15,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
+if {[info exists ::env(SCAN_MACROS)]} {
+  set macros $::env(SCAN_MACROS)
+}
+foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
