@@ -3,13 +3,15 @@ Design review
 
 The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the plan and the
-specification, and the test or run that covers it. Rows R1 to R11 come from
-the first review of the plan. Rows S1 to S3 come from a second reading of the
-plan and the requirements. Rows E1 to E5 come from reading ECO 1, the bounded
-write stream, before it was designed. Rows P1 to P5 come from reading the
-request for release 1.2, the same function at lower power, before the work.
-Rows G1 to G5 come from reading the request for release 1.3, release 1.2's
-block as a 133 MHz grade in the same slot, before the work.
+specification, and the test or run that covers it. Rows R1 to R11 come from the
+first review of the plan. Rows S1 to S3 come from a second reading of the plan
+and the requirements. Rows E1 to E5 come from reading ECO 1, the bounded write
+stream, before it was designed. Rows P1 to P5 come from reading the request for
+release 1.2, the same function at lower power, before the work. Rows G1 to G5
+come from reading the request for release 1.3, release 1.2's block as a 133 MHz
+grade in the same slot, before the work. Rows D1 to D8 come from reading the
+request for the derivative nuc_640, a 640x512 version of release 1.2 with
+512-word line memories in a slot of its own, before the work.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +302,78 @@ block as a 133 MHz grade in the same slot, before the work.
      - minor
      - The extra-rule run goes on release 1.3's final routed layout only.
      - ``make r133-drc-extra``, recorded as run drc-ex-2.
+   * - D1
+     - Sign-off runs at most twelve bench runs, which must finish within 40 s
+       together, and release 1.1's design file already lists twelve. A run of
+       its own for each new case (lines of exactly 1024 pixels, a line of
+       1026, ``EXP_WIDTH`` written as 0, the row bound at 1024, the reset
+       values) would take the bench over both bounds.
+     - serious
+     - The new cases are steps of existing runs, and the twelve runs of
+       ``d640/design.json`` are release 1.1's.
+     - sign-off's ``design`` and ``bench`` checks of ``nuc_640`` (CI's bench
+       lane and run d640-signoff-1).
+   * - D2
+     - ``nuc_640``'s locked limits have no outline goal, so until the goal
+       joins them nothing in sign-off holds the die that the freeze fixes,
+       and a layout change could move it unseen.
+     - minor
+     - The floorplan script takes the derivative's outline as an input, and
+       the floorplan check holds the placed design to it. The configuration
+       has no outline goal of its own.
+     - ``make d640-floorplan-check`` in CI's layout lane.
+   * - D3
+     - ``make signoff`` with a fifth configuration: three sign-off runs side
+       by side ran out of memory in run signoff-6 (one run holds about 10 GB,
+       and its tools more), so a fifth run beside a pair would stop one of
+       them.
+     - serious
+     - ``make signoff`` runs three rounds of at most two runs, with nothing
+       else beside them.
+     - the recipe of ``make signoff``; not yet run with five configurations.
+   * - D4
+     - CI with a second design: its layout lane already took 42 minutes with
+       release 1.3, so routing the derivative as well would take it far over
+       its aim of 30 minutes.
+     - serious
+     - The derivative takes release 1.3's place in the layout lane and ECO
+       1's mutants' place in the bench lane. ``make signoff`` rebuilds
+       release 1.3's layout.
+     - the time of CI's run on the landing.
+   * - D5
+     - The kit's extra DRC rules cannot finish in any run here: two of their
+       parts each ran over five hours on release 1.0 (run drc-ex-1), and
+       sign-off runs the whole extra deck as one flat job on one core (run
+       drc-ex-2), over eleven hours by estimate.
+     - minor
+     - None: they are not run again, sign-off's own release bar leaves them
+       out above 10,000 cells, and the README and the release records say
+       that they are unchecked.
+     - none (runs drc-ex-1 and drc-ex-2 give the times).
+   * - D6
+     - The 4:1 ratio of the die: with about 4.6 mm2 of core, the five
+       macros of each long edge take 3,555 um of about 4,310 and leave about
+       760 um, where release 1.0 left 1,477 um for its end columns and the
+       gaps beside each macro. Release 1.0's places cannot be kept.
+     - serious
+     - The macro places are designed anew from the data flow, and the
+       middle channel's density and the router's demand are checked at
+       placement and global route before the first detailed route.
+     - runs d640-place-1 and d640-route-1; ``make d640-floorplan-check``.
+   * - D7
+     - ``EXP_WIDTH``'s reset value: with release 1.1's 1280 every frame of a
+       640-pixel array is aborted for ``GEOMETRY`` until software writes the
+       register, and 1280 is beyond the derivative's width limit.
+     - serious
+     - ``EXP_WIDTH`` and ``EXP_HEIGHT`` reset to 640 and 512, and so does
+       ``u_pix_in``'s shadow.
+     - the reset-value step of the derivative's bench (``d640/tb.patch``)
+       and the model's tests.
+   * - D8
+     - The long test's frame size: it takes only 1280x1024 frames, so it
+       cannot run whole frames of the derivative, and its latency would not
+       be measured at 640x512.
+     - minor
+     - The derivative's bench patch makes the long test run whole 640x512
+       frames and measure the latency on every pixel.
+     - ``make d640-longtest``.

@@ -718,3 +718,15 @@ d640-place-1 and d640-route-1):
   well under what the router's adjustments leave. No gcell edge overflows.
   The tightest gcell, in the middle of the band near the core's centre, is at
   91% of what detailed routing can fill.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 7d65c26 (``d640/rtl.patch`` and the two
+wrappers), and the outline with it: core 4,318.56 by 1,062.18 um and die
+4,338.72 by 1,084.86 um (4.707 mm2), from 63% starting utilization of the
+cells of run d640-synth-1 with scan flops plus the SRAMs, as derived above.
+``flow/640/outline.mk`` keeps the core fixed, and the floorplan check holds
+the placed design to the die. The floorplan script still prints the 63% core
+of the netlist that it reads. Later work on the derivative changes only its
+bench, its layout and its scripts.
