@@ -130,25 +130,25 @@ drc-extra: finish
 	signoff run build/drc-extra/nuc.toml --only drc -j 6 --out build/drc-extra/out
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, then the bench and mutants
-# on three cores) and the layout lane. Releases 1.0 to 1.2 are frozen and make signoff rebuilds them, so
-# the layout lane places and routes release 1.3, the layout that changes. Release 1.0's synthesis (for
-# the floorplan), the ECO's and release 1.3's come first. Release 1.0's netlist checks then run beside
-# release 1.3's placement (with its floorplan check and the early sign-off) and routing (eight threads),
-# and the routed design's checks run side by side at the end. Both lanes and release 1.3's synthesis read
-# the ECO's patched copy, so it is made before they start. Each sub-make runs its own list in order, so
-# no step waits on a sibling's output.
-CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench
+# Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, release 1.0's bench, ECO 1's
+# bench and coverage, then the derivative's bench, mutants and coverage, on three cores) and the layout
+# lane. Releases 1.0 to 1.3 are frozen and make signoff rebuilds them, so the layout lane places and
+# routes the derivative nuc_640, the layout that changes. Release 1.0's synthesis and the derivative's come
+# first. Release 1.0's netlist checks then run beside the derivative's placement (with its floorplan check
+# and the early sign-off) and routing (eight threads), and the routed design's checks run side by side at
+# the end. Both lanes read the patched copies, so they are made before the lanes start. Each sub-make runs
+# its own list in order, so no step waits on a sibling's output.
+CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench d640-lint d640-bench
 
 ci:
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src d640-src
 	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
 
 ci-rtl:
 	$(MAKE) --no-print-directory -j 1 $(CI_RTL)
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 synth $(ECO_SYNTH_NETLIST) $(R133_SYNTH_NETLIST) $(LAYOUT_DIR)/floorplan.tcl
+	$(MAKE) --no-print-directory -j 1 synth $(D640_SYNTH_NETLIST) $(D640_LAYOUT_DIR)/floorplan.tcl
 	$(MAKE) --no-print-directory -j 2 ci-synth-checks ci-layout-build
 	$(MAKE) --no-print-directory -j 4 ci-routed-checks
 
@@ -156,9 +156,9 @@ ci-synth-checks:
 	$(MAKE) --no-print-directory -j 1 equivalence checks
 
 ci-layout-build:
-	$(MAKE) --no-print-directory -j 1 r133-floorplan-check r133-early-place r133-layout
+	$(MAKE) --no-print-directory -j 1 d640-floorplan-check d640-early-place d640-layout
 
-ci-routed-checks: r133-equivalence r133-fanout r133-scan-shift r133-tm2-spacing r133-layout-checks r133-views
+ci-routed-checks: d640-equivalence d640-fanout d640-scan-shift d640-tm2-spacing d640-layout-checks d640-views
 
 SIGNOFF_STEPS += equivalence-final fanout-routed scan-shift-routed tm2-spacing longtest views clock-tree-routed
 

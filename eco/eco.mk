@@ -26,8 +26,9 @@ $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(ECO_TB_SOURCES)): $(ECO_SRC)/applied
 eco-lint: $(ECO_SRC)/applied
 	verilator --lint-only -Wno-SPECIFYIGN --top-module nuc $(ECO_RTL_FILES) $(SRAM_MODELS)
 
+# ECO 1's mutants run in make signoff; CI's bench lane runs the derivative's in their place
 eco-bench: $(ECO_SRC)/applied | build
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-eco1-bench -j $(BENCH_CORES)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff-eco1-bench -j $(BENCH_CORES)
 
 # ECO LAYOUT
 # The patch plan lists what the routed layout of release 1.0 must take from the resynthesized netlist.
