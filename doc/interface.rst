@@ -340,6 +340,13 @@ Where requests meet
    * - ``rst_n`` while the last beat of a frame waits in the write FIFO
      - the FIFO is cleared, ``m_axis_tvalid`` falls and no commit beat
        leaves for that frame
+   * - ``rst_n`` released while ``pix_in_fv`` is high (a frame under way),
+       whatever ``pix_in_fv`` was when ``rst_n`` was asserted
+     - the rest of that frame is ignored. ``pix_out_fv`` and ``pix_out_lv``
+       stay low and no write beat is offered. ``STATUS`` and the read-only
+       registers keep their reset values, and the read side waits for a
+       start beat as after any ``rst_n``. The first frame taken is the first
+       whose first line starts after ``pix_in_fv`` has been low
    * - ``rst_n`` in the middle of a row cut at ``W_b`` (release 1.1)
      - the FIFO is cleared and ``m_axis_tvalid`` falls, so the row ends
        without a ``tlast`` beat; the frame gets no commit beat, as a cut frame
