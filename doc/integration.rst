@@ -409,6 +409,49 @@ FIFO empty when a pixel arrives is an underrun, and the frame then does not
 commit. Write backpressure of up to 16 beats costs nothing. A longer one drops
 write beats and the frame does not commit.
 
+Derivative nuc_640
+------------------
+
+The derivative nuc_640 drops into a slot of its own, a 4:1 strip between the
+ISP to the north and the frame-buffer DMA to the south. Its die is 4,338.72
+by 1,084.86 um (4.707 mm2). Ports, pin sides and pin order are the block's,
+with the raw pixels on the west edge, the corrected pixels at the east end of
+the north edge, APB on the north edge and both AXI4-Stream ports on the south
+edge. The clock and reset pins sit in stage 1's SRAM gap on the south edge,
+at 2,363 to 2,441 um. The views in ``views/640/`` (LEF, both Liberty files
+and the pin list) come from ``make d640-views``, and the port budgets are
+the 9.0 ns ones of the table above.
+
+The clock arrives about 0.4 ns later than in releases 1.1 to 1.3 at the slow
+corner. Its cause in the tree has not been analysed yet, and the port
+budgets count from these arrivals, so no path loses by it. The figures are
+those of the
+clock-tree report (``make d640-clock-tree``) on the layout of run
+d640-signoff-1, and sign-off's mean over all registers agrees (2.105 ns slow,
+0.936 ns fast):
+
+=================================  ========  ========
+``clk``                            slow      fast
+=================================  ========  ========
+mean arrival, all registers        2.105 ns  0.936 ns
+mean arrival, port registers       2.096 ns  0.935 ns
+skew at the port registers         0.134 ns  0.048 ns
+SRAM clock lead over the mean      0.955 ns  0.447 ns
+=================================  ========  ========
+
+``pclk`` arrives at 0.499 ns slow and 0.213 ns fast, with 34 ps and 7 ps of
+skew. The SoC closes its timing on these arrivals through the views, which
+carry them.
+
+The derivative draws 119.16 mW on the workload (sign-off's power check,
+typical corner, functional mode), and its static IR drop is 0.128% of the
+supply. Its latency is ``L = 4*T + 113``, 2,737 clocks at the 640-pixel
+array's line period of 656 clocks. ``EXP_WIDTH`` and ``EXP_HEIGHT`` reset
+to 640 and 512, so software need not write them for this array, and an
+``EXP_WIDTH`` written as 0 counts as 1024. The DMA contract is release
+1.1's with these bounds, and no row of the write stream carries more than
+1024 beats.
+
 Open items
 ----------
 
