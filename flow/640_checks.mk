@@ -112,12 +112,12 @@ d640-clock-tree: d640-views
 		CLOCK_TREE_SPEF_FAST=$(D640_DIR)/views/nuc_$(FAST_CORNER).spef
 
 # MUTANT PROOFS ON THE DERIVATIVE'S RTL
-# The derivative's draw has release 1.0's six survivors. Of their proofs, the seed square's and the read
-# side's run on its RTL as written; the others box the 1024-word wrappers, which it does not have.
+# The derivative's draw has release 1.0's six survivors. The proofs of five of them run on its RTL as on
+# release 1.0's, with boxes for the 512-word wrappers that it holds.
 .PHONY: d640-mutant-proofs
 
 d640-mutant-proofs: $(D640_SRC)/rtl.applied
-	NUC_PROOF_RTL=$(D640_SRC)/rtl python3 tests/proofs/mutant_proofs.py --work $(D640_DIR)/proofs seed_square read_width
+	NUC_PROOF_RTL=$(D640_SRC)/rtl python3 tests/proofs/mutant_proofs.py --work $(D640_DIR)/proofs
 
 # BENCH AND MUTANTS
 # The derivative's bench, mutants and coverage, as for ECO 1

@@ -9,7 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 # The RTL under proof, release 1.0's unless NUC_PROOF_RTL names the patched copy of an ECO
 RTL = Path(os.environ.get("NUC_PROOF_RTL", ROOT / "rtl")).resolve()
-BOXES = ROOT / "tests" / "proofs" / "sram_boxes.sv"
+HERE = ROOT / "tests" / "proofs"
 
 # Yosys steps from SystemVerilog to an AIGER file, registers starting at zero
 TO_AIGER = ("hierarchy -top {top}; {extra} memory; async2sync; flatten; opt_clean; techmap; opt -fast; "
@@ -30,6 +30,39 @@ def edit(source, target, replace=(), rename=()):
             sys.exit(f"{source}: no '{old}' to rename")
     Path(target).write_text(text)
     return Path(target)
+
+
+# LINE MEMORY BOXES
+# The file of boxes must declare exactly the wrappers of the RTL under proof, each with the
+# wrapper's own port list, to avoid a box of another size standing in for a memory.
+HEADER = re.compile(r"^module\s+(nuc_sram_\w+)\s*(\(.*?\);)", re.M | re.S)
+
+
+def headers(path):
+    return {name: " ".join(ports.split()) for name, ports in HEADER.findall(Path(path).read_text())}
+
+
+def line_memories():
+    """Return the file of boxes for the RTL's line memory wrappers, and the wrapper names."""
+    wrappers = {}
+    for path in sorted(RTL.glob("*.sv")):
+        wrappers.update(headers(path))
+    if not wrappers:
+        sys.exit(f"{RTL}: no line memory wrapper found")
+    for path in sorted(HERE.glob("sram_boxes*.sv")):
+        if headers(path) == wrappers:
+            return path, sorted(wrappers)
+    sys.exit(f"{RTL}: no file of boxes in {HERE} declares exactly {', '.join(sorted(wrappers))} as written")
+
+
+def boxed(source):
+    """Yosys step that turns the boxes instantiated in source into ports."""
+    _, wrappers = line_memories()
+    text = Path(source).read_text()
+    used = [name for name in wrappers if re.search(rf"^\s*{name}\s+\w+\s*\(", text, re.M)]
+    if not used:
+        sys.exit(f"{source}: no line memory instantiated")
+    return f"expose -evert {' '.join(f't:{name}' for name in used)};"
 
 
 def aiger(work, name, files, top, extra=""):
@@ -96,7 +129,9 @@ PORT_FREE = "    output logic [8:0]   out_side,\n    input  logic         proof_
 def front_ram2(work):
     source = RTL / "nuc_front.sv"
     gold_copy = edit(source, work / "front_gold.sv", replace=[(PORT_END, PORT_FREE)])
-    gold = aiger(work, "front_gold", [BOXES, gold_copy], "nuc_front", "expose -evert t:nuc_sram_1024x32;")
+    boxes, _ = line_memories()
+    expose = boxed(source)
+    gold = aiger(work, "front_gold", [boxes, gold_copy], "nuc_front", expose)
     results = []
     for name, bit, wanted in (("front_mutant", 31, "equal"), ("front_control", 1, "different")):
         pin = "{1'b0, ram2_write_data[30:0]}" if bit == 31 else "{ram2_write_data[31:2], 1'b0, ram2_write_data[0]}"
@@ -110,7 +145,7 @@ def front_ram2(work):
             ("ram2_write_data <= {30'd0", "ram2_write_stored <= {30'd0"),
             (".write_data (ram2_write_data),", f".write_data ({pin}),"),
             ("above2_word <= ram2_read_data;", f"above2_word <= {read};")])
-        gate = aiger(work, name, [BOXES, copy], "nuc_front_gate", "expose -evert t:nuc_sram_1024x32;")
+        gate = aiger(work, name, [boxes, copy], "nuc_front_gate", expose)
         results.append(expect(name, abc(work, name, f"dsec {gold} {gate}"), wanted))
     return all(results)
 
@@ -122,7 +157,9 @@ def front_ram2(work):
 # value does. The output unit is then shown to ignore the raw of flush slots. The
 # controls claim too much: the raw of every slot, and the raw of real pixels ignored.
 def last_stage(work):
-    stage_files = [BOXES] + [RTL / f"{n}.sv" for n in ("nuc_multiplier", "nuc_rsqrt_rom", "nuc_rsqrt", "nuc_normalize")]
+    boxes, _ = line_memories()
+    stage_files = [boxes] + [RTL / f"{n}.sv" for n in ("nuc_multiplier", "nuc_rsqrt_rom", "nuc_rsqrt", "nuc_normalize")]
+    expose = boxed(RTL / "nuc_stage.sv")
     results = []
     for name, taken, wanted in (("stage_mutant", "out_valid & ~out_flush", "equal"),
                                 ("stage_control", "out_valid", "different")):
@@ -160,7 +197,7 @@ def last_stage(work):
                      | (mutant_corrected != upper_corrected[STEP_UPPER]);
 """)])
         model = aiger(work, name, stage_files + [copy], "nuc_stage",
-                      "expose -evert t:nuc_sram_1024x64; delete -port o:* w:proof_bad %d;")
+                      f"{expose} delete -port o:* w:proof_bad %d;")
         results.append(expect(name, abc(work, name, f"read {model}; pdr -T 300"), wanted))
 
     port_end = "    output logic        frame_committed\n);"

@@ -11,7 +11,6 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 CHECKS = HERE / "stage_weights.sv"
-BOXES = HERE / "sram_boxes.sv"
 LANES = 2
 
 SBY = """[options]
@@ -24,7 +23,7 @@ mode {mode}
 [script]
 read_slang {reads} --top {top} {parameters}
 hierarchy -top {top}
-expose -evert t:nuc_sram_1024x64 t:nuc_sram_1024x32
+expose -evert {boxes}
 prep -top {top}
 memory_map
 opt -fast
@@ -37,9 +36,10 @@ async2sync
 """
 
 
-def sby(work, name, files, top, parameters, mode, engine, depth=None, limit=900):
+def sby(work, name, files, top, parameters, mode, engine, depth=None, limit=900, wrappers=()):
     """Run one SBY task on copies of files and return its verdict and a line to show for it."""
     text = SBY.format(mode=mode, depth=f"depth {depth}" if depth else "", engine=engine, top=top,
+                      boxes=" ".join(f"t:{name}" for name in sorted(wrappers, reverse=True)),
                       reads=" ".join(Path(f).name for f in files if Path(f).suffix == ".sv"),
                       parameters=" ".join(f"-G {key}={value}" for key, value in parameters.items()),
                       files="\n".join(str(f) for f in files))
@@ -82,11 +82,12 @@ def show(name, seen, line, wanted):
 
 
 def stage_weights(work: Path, only=()) -> bool:
-    from mutant_proofs import RTL, edit
+    from mutant_proofs import RTL, edit, line_memories
 
     work = Path(work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    stage_files = [BOXES] + [RTL / f"{n}.sv" for n in ("nuc_multiplier", "nuc_rsqrt_rom", "nuc_rsqrt", "nuc_normalize")]
+    boxes, wrappers = line_memories()
+    stage_files = [boxes] + [RTL / f"{n}.sv" for n in ("nuc_multiplier", "nuc_rsqrt_rom", "nuc_rsqrt", "nuc_normalize")]
 
     # COPIES
     # The pixel input and the stage get the checks at their end, where every signal is declared.
@@ -164,7 +165,7 @@ def stage_weights(work: Path, only=()) -> bool:
 
     def run(part):
         name, files, top, parameters, mode, engine, depth, limit, wanted = part
-        return sby(work, name, files, top, parameters, mode, engine, depth, limit)
+        return sby(work, name, files, top, parameters, mode, engine, depth, limit, wrappers)
 
     with ThreadPoolExecutor(max_workers=LANES) as pool:
         verdicts = list(pool.map(run, parts))
