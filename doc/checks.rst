@@ -105,6 +105,22 @@ the power of the clock tree stage (``scripts/power_estimate.tcl`` and
 ``scripts/power_breakdown.py``) for trials before routing; it is an
 estimate, and the routed layout's power is sign-off's.
 
+Derivative nuc_640 checks
+-------------------------
+
+The derivative gets the same checks on its own layout through the targets of
+``flow/640_checks.mk``, which pass the shared rules its 512-word SRAM views,
+models and Liberty files: ``d640-equivalence`` (the synthesized netlist and
+then the routed one against the derivative's RTL, the latter with scan and
+test mode held off), ``d640-fanout``, ``d640-scan-shift``,
+``d640-tm2-spacing``, ``d640-floorplan-check``, ``d640-views`` and
+``d640-clock-tree`` (with no port window, since the derivative's slot has no
+earlier arrival to keep). ``d640-reset-x``, ``d640-longtest`` and
+``d640-mutant-proofs`` run on its RTL. The floorplan check takes the fixed
+outline (``--outline``) and the only SRAM masters allowed (``--macros``). It
+was seen to fail on a wrong outline and on a DEF with a 1024-word macro in
+place of a 512-word one.
+
 Mutant proofs
 -------------
 
@@ -113,7 +129,10 @@ count as survivors. Our proofs take the survivors that no input was found to
 catch and prove them equal with Yosys, ABC and SBY. Each part builds a copy
 of the RTL with the mutant by exact text edits under ``build/``, and runs
 beside a control change that the same proof must reject. A part that ends
-undecided, or whose control is not rejected, fails the target.
+undecided, or whose control is not rejected, fails the target. The SRAM
+wrappers are replaced by empty boxes of the same ports, taken from the
+``sram_boxes*.sv`` file that declares exactly the wrappers that the RTL under
+proof holds. The run stops on an RTL whose wrappers no box file matches.
 
 * Survivors 0, 3 and 11 (stage 3's raw of flush rows, front RAM 2 bit 31,
   bit 3 of the seed square) are proved with ABC's ``dsec`` and ``pdr`` in
