@@ -52,4 +52,6 @@ d640-route-1    nuc_640 routed, GDS  +1.281    0.00      +0.066     none      0 
                                                                                      slack, electrical and clocks
 d640-signoff-1  whole sign-off,      +1.281    0.00      +0.066     none      0      1.601 cells, 1.360 SRAM; 119.16 mW;
                 nuc_640                                                              fails mutants and record
+d640-signoff-2  whole sign-off,      +1.281    0.00      +0.066     none      0      figures recorded; mutants 23 of 30
+                nuc_640, --record
 ==============  ===================  ========  ========  =========  ========  =====  ====================================

@@ -97,11 +97,12 @@ What followed
 
 * ``signoff/pending`` lists ``nuc_640:mutants:all`` with its figure and cause.
   The derivative's resets run now releases ``rst_n`` inside a frame that
-  started while it was low, which catches mutant 31 (8 errors on a copy of
-  the RTL with exactly that mutant, a pass on the RTL). The release 1.0
-  survivors' proofs run on the derivative's RTL with ``make
+  started while it was low. That step fails on a copy of the RTL in which
+  ``fv`` is neither reset nor loaded during reset, but not on sign-off's
+  mutant 31, which still loads ``fv`` during reset (run d640-signoff-2). The
+  release 1.0 survivors' proofs run on the derivative's RTL with ``make
   d640-mutant-proofs``.
-* ``record`` needs a run with ``--record`` and its rows committed
-  (``nuc_640:record`` in ``signoff/pending`` until then).
+* ``record`` needed a run with ``--record`` and its rows committed. Run
+  d640-signoff-2 wrote them.
 * The kit's extra DRC rules are left out (``[decks] extra_rules = false``)
   for the reasons given in the README.

@@ -33,6 +33,23 @@ nuc_133,setup_slack_ns,0.043708
 nuc_133,synth_cells,71403
 nuc_133,timed_endpoints,67084
 nuc_133,wire_length_um,4.50357e+06
+nuc_640,bench_clocks_per_1000_pixels,1000
+nuc_640,bench_latency_clocks,2737
+nuc_640,bench_line_period_clocks,656
+nuc_640,cell_area_um2,1.60127e+06
+nuc_640,core_area_um2,4.58709e+06
+nuc_640,die_area_um2,4.7069e+06
+nuc_640,excepted_endpoints,142
+nuc_640,exceptions,11
+nuc_640,hold_slack_ns,0.065662
+nuc_640,latency_over_five_lines_clocks,-543
+nuc_640,max_delays_ns,9
+nuc_640,period_ns,9
+nuc_640,power_mw,119.161
+nuc_640,setup_slack_ns,1.28092
+nuc_640,synth_cells,70633
+nuc_640,timed_endpoints,66891
+nuc_640,wire_length_um,4.03805e+06
 nuc_eco1,bench_clocks_per_1000_pixels,1000
 nuc_eco1,bench_latency_clocks,5297
 nuc_eco1,bench_line_period_clocks,1296
