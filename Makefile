@@ -7,7 +7,7 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SIGNOFF_CONFIG := signoff/nuc.toml
 
 .PHONY: all model rom lint bench synth area early early-place equivalence equivalence-final fanout-routed scan-shift-routed \
-	layout-checks clock-tree-routed drc-extra signoff ci ci-rtl ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
+	layout-checks clock-tree-routed drc-extra signoff ci ci-rtl ci-derivative ci-layout ci-synth-checks ci-layout-build ci-routed-checks clean
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -130,22 +130,26 @@ drc-extra: finish
 	signoff run build/drc-extra/nuc.toml --only drc -j 6 --out build/drc-extra/out
 
 # CONTINUOUS INTEGRATION
-# Two lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, release 1.0's bench, ECO 1's
-# bench and coverage, then the derivative's bench, mutants and coverage, on three cores) and the layout
-# lane. Releases 1.0 to 1.3 are frozen and make signoff rebuilds them, so the layout lane places and
-# routes the derivative nuc_640, the layout that changes. Release 1.0's synthesis and the derivative's come
-# first. Release 1.0's netlist checks then run beside the derivative's placement (with its floorplan check
-# and the early sign-off) and routing (eight threads), and the routed design's checks run side by side at
-# the end. Both lanes read the patched copies, so they are made before the lanes start. Each sub-make runs
-# its own list in order, so no step waits on a sibling's output.
-CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench d640-lint d640-bench
+# Three lanes side by side: the RTL lane (model, ROM, lint, the mutant proofs, release 1.0's bench and ECO
+# 1's bench and coverage), the derivative's lane (lint, then the bench, mutants and coverage of nuc_640),
+# each on three cores, and the layout lane. Releases 1.0 to 1.3 are frozen and make signoff rebuilds them,
+# so the layout lane places and routes the derivative nuc_640, the layout that changes. Release 1.0's
+# synthesis and the derivative's come first. Release 1.0's netlist checks then run beside the derivative's
+# placement (with its floorplan check and the early sign-off) and routing (eight threads), and the routed
+# design's checks run side by side at the end. Every lane reads the patched copies, so they are made before
+# the lanes start. Each sub-make runs its own list in order, so no step waits on a sibling's output.
+CI_RTL := model rom lint mutant-proofs-quick bench eco-lint eco-bench
+CI_DERIVATIVE := d640-lint d640-bench
 
 ci:
 	$(MAKE) --no-print-directory eco-src d640-src
-	$(MAKE) --no-print-directory -j 2 ci-rtl ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-rtl ci-derivative ci-layout
 
 ci-rtl:
 	$(MAKE) --no-print-directory -j 1 $(CI_RTL)
+
+ci-derivative:
+	$(MAKE) --no-print-directory -j 1 $(CI_DERIVATIVE)
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 synth $(D640_SYNTH_NETLIST) $(D640_LAYOUT_DIR)/floorplan.tcl
