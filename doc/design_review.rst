@@ -328,8 +328,9 @@ request for the derivative nuc_640, a 640x512 version of release 1.2 with
        and its tools more), so a fifth run beside a pair would stop one of
        them.
      - serious
-     - ``make signoff`` runs three rounds of at most two runs, with nothing
-       else beside them.
+     - ``make signoff`` runs three rounds with nothing else beside them:
+       ``nuc_eco1`` beside ``nuc_lp``, ``nuc`` beside ``nuc_133``, then
+       ``nuc_640`` alone.
      - the recipe of ``make signoff``; not yet run with five configurations.
    * - D4
      - CI with a second design: its layout lane already took 42 minutes with
@@ -339,7 +340,9 @@ request for the derivative nuc_640, a 640x512 version of release 1.2 with
      - The derivative takes release 1.3's place in the layout lane and ECO
        1's mutants' place in the bench lane. ``make signoff`` rebuilds
        release 1.3's layout.
-     - the time of CI's run on the landing.
+     - CI trials in clean clones: 43 minutes with two lanes beside a
+       sign-off run (commit 24c0af9), 29 minutes with the derivative in a
+       lane of its own (commit c236877).
    * - D5
      - The kit's extra DRC rules cannot finish in any run here: two of their
        parts each ran over five hours on release 1.0 (run drc-ex-1), and

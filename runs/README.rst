@@ -54,4 +54,6 @@ d640-signoff-1  whole sign-off,      +1.281    0.00      +0.066     none      0 
                 nuc_640                                                              fails mutants and record
 d640-signoff-2  whole sign-off,      +1.281    0.00      +0.066     none      0      figures recorded; mutants 23 of 30
                 nuc_640, --record
+rebuild-1       releases 1.0 to 1.3  n/a       n/a       n/a        n/a       n/a    four DEFs the same byte for byte;
+                rebuilt                                                              rebuilt checks pass
 ==============  ===================  ========  ========  =========  ========  =====  ====================================
