@@ -179,7 +179,7 @@ ECO_SIGNOFF_STEPS := eco-lint eco-mutant-proofs eco-layout eco-checks eco-views 
 # cover their RTL
 LP_SIGNOFF_STEPS := lp-layout lp-floorplan-check lp-checks lp-views lp-clock-tree
 R133_SIGNOFF_STEPS := r133-layout r133-floorplan-check r133-checks r133-views r133-clock-tree
-D640_SIGNOFF_STEPS := d640-lint d640-mutant-proofs d640-longtest d640-layout d640-floorplan-check d640-checks d640-views d640-clock-tree
+D640_SIGNOFF_STEPS := d640-lint d640-mutant-proofs d640-control-proofs d640-longtest d640-layout d640-floorplan-check d640-checks d640-views d640-clock-tree
 
 # The sign-off runs go in three rounds with nothing beside them: two side by side, each with its own cores
 # and log, then the next two, then the derivative's alone on the cores of both. A run's own process holds

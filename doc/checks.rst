@@ -149,6 +149,44 @@ proof holds. The run stops on an RTL whose wrappers no box file matches.
   with no input limit assumed (k-induction on z3 or yices, and pdr). It
   takes about three minutes and, like the slow control of survivor 2, is
   left out of ``mutant-proofs-quick``.
+* Survivor 31 (``u_pix_in.fv`` without its reset) holds only for resets of
+  the length that the specification (Clocks, resets and test) requires. The
+  mutant's fv loads ``port_fv`` on every clock edge, and ``port_fv`` is reset
+  to 1, so one edge inside a reset restores it. A reset that contains no
+  edge leaves its old value, which is what sign-off's short proof finds. The
+  model of ``u_pix_in`` therefore steps finer than the clock (a step with
+  ``clk`` high ends with an edge, and ``rst_n`` acts within its step), and a
+  monitor excludes every assertion of ``rst_n`` with fewer than one edge, the
+  weakest length that suffices. ABC's ``pdr`` proves that both fv registers
+  agree while ``rst_n`` is high, and a miter of the whole unit that takes
+  this fact as a constraint closes by ``scorr -c``. The part takes about
+  10 s. The fact fails with no reset length assumed and on the control, in
+  which ``port_fv`` loses its reset instead. The miter's control also takes
+  the reset off ``armed``, which the fact does not cover.
+
+The derivative's mutant draw leaves three survivors in control logic, which
+``make d640-control-proofs`` (``tests/proofs/control_proofs_640.py``, about
+twelve minutes on one thread) shows equal, each proof beside controls that it
+must reject. Registers without a reset start free, and each model holds
+``rst_n`` low in its first cycle.
+
+* Survivor 94 starts ``u_front``'s column at 32. Both line memories are then
+  written and read 16 words further on, modulo 512, so they hold the same
+  words at other places. Two copies of ``nuc_front`` are proved to differ only
+  in that address (pdr), given that the first pixel after reset starts a
+  line, which a proof on the whole top shows.
+* Survivor 97 writes stage 2's RAM A on odd pixels of rows that the stage
+  does not store. The proof tracks one word at any address and shows that no
+  pixel of a frame that has kept one even width of at most 1024 reads it
+  while it differs (an inductive strengthening of nine terms, bmc3 and
+  induction). That a frame of mixed widths, whose data the interface leaves
+  free, carries nothing into the next frame is argued from the RTL, not
+  proved.
+* Survivor 101 loads ``u_out``'s ``row_open`` on every clock, which differs
+  only on a line start without a real pixel. A chain of proofs along the
+  pipeline shows that ``u_pix_in`` sends at most four flush rows after a real
+  row and that each stage forwards one fewer, so no such line start reaches
+  ``u_out``, and two copies of ``nuc_out`` are equal under that condition.
 
 Fanout
 ------

@@ -119,6 +119,15 @@ d640-clock-tree: d640-views
 d640-mutant-proofs: $(D640_SRC)/rtl.applied
 	NUC_PROOF_RTL=$(D640_SRC)/rtl python3 tests/proofs/mutant_proofs.py --work $(D640_DIR)/proofs
 
+# CONTROL MUTANT PROOFS
+# The derivative's control survivors 94, 97 and 101, each shown equal within the specification's input limits
+# beside controls that the same proofs must reject. About twelve minutes on one thread, so only make signoff
+# runs them.
+.PHONY: d640-control-proofs
+
+d640-control-proofs: $(D640_SRC)/rtl.applied
+	NUC_PROOF_RTL=$(D640_SRC)/rtl TMPDIR=/tmp python3 tests/proofs/control_proofs_640.py --work $(D640_DIR)/control-proofs
+
 # BENCH AND MUTANTS
 # The derivative's bench, mutants and coverage, as for ECO 1
 .PHONY: d640-bench
