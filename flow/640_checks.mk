@@ -112,8 +112,8 @@ d640-clock-tree: d640-views
 		CLOCK_TREE_SPEF_FAST=$(D640_DIR)/views/nuc_$(FAST_CORNER).spef
 
 # MUTANT PROOFS ON THE DERIVATIVE'S RTL
-# The derivative's draw has release 1.0's six survivors. The proofs of five of them run on its RTL as on
-# release 1.0's, with boxes for the 512-word wrappers that it holds.
+# The derivative's draw has release 1.0's six survivors and survivor 31. The proofs of five of the six and
+# of survivor 31 run on its RTL as on release 1.0's, with boxes for the 512-word wrappers that it holds.
 .PHONY: d640-mutant-proofs
 
 d640-mutant-proofs: $(D640_SRC)/rtl.applied

@@ -215,6 +215,94 @@ def last_stage(work):
     return all(results)
 
 
+# FRAME VALID WITHOUT RESET (mutant 31)
+# The decision stage's fv loses its asynchronous reset and loads port_fv on every edge,
+# so a reset that holds no clock edge leaves its old value. The model steps finer than
+# the clock: a step with clk high ends with an edge, and rst_n acts within its step.
+# The fact that both fv agree while rst_n is high is proved under the reset length of
+# the specification (Clocks, resets and test), of which one edge is enough. It fails
+# with no reset length and on the control, port_fv without its reset. A miter of the
+# unit then takes the fact as a constraint and closes by signal correspondence. Its
+# control also leaves armed without its reset, which the fact does not cover.
+DECISION_END = "            lv_before <= lv;\n        end\n    end\n"
+PORT_REGISTERS_END = "            port_lv   <= pix_in_lv;\n        end\n    end\n"
+ARMED_NEXT = ("            if (!fv) begin\n                armed <= 1'b1;\n"
+              "            end else if (frame_candidate) begin\n                armed <= 1'b0;\n            end\n")
+FV_PLAIN = [("            fv        <= 1'b1;\n", ""), ("            fv        <= port_fv;\n", ""),
+            (DECISION_END, DECISION_END + "\n    always_ff @(posedge clk) fv <= port_fv;\n")]
+PORT_FV_PLAIN = [("            port_fv   <= 1'b1;\n", ""), ("            port_fv   <= pix_in_fv;\n", ""),
+                 (PORT_REGISTERS_END, PORT_REGISTERS_END + "\n    always_ff @(posedge clk) port_fv <= pix_in_fv;\n")]
+ARMED_PLAIN = [("            armed          <= 1'b0;\n", ""), (ARMED_NEXT + "\n", ""),
+               ("    // ROW AND PIXEL COUNTERS\n",
+                "    always_ff @(posedge clk) begin\n"
+                "        if (!fv) begin\n            armed <= 1'b1;\n"
+                "        end else if (frame_candidate) begin\n            armed <= 1'b0;\n        end\n"
+                "    end\n\n    // ROW AND PIXEL COUNTERS\n")]
+
+RESET_MODEL = ("read_slang {rtl} --top nuc_pix_in; read_slang {copy} --top nuc_pix_in_gate; "
+               "miter -equiv -flatten nuc_pix_in nuc_pix_in_gate proof_miter; "
+               "cd proof_miter; rename gold.fv rtl_fv; rename gate.fv mutant_fv; expose w:rtl_fv w:mutant_fv; cd ..; "
+               "read_verilog -sv -formal {harness}; chparam -set EDGES {edges} reset_length; "
+               "hierarchy -top reset_length; proc; flatten; "
+               "select -assert-none t:*ff* t:*dlatch* t:$sr %u %u t:$dff t:$adff t:$aldff t:$ff %u %u %u %d; "
+               "techmap -map {steps}; select -assert-none t:$dff t:$adff t:$aldff; "
+               "async2sync; opt_clean; techmap; opt -fast; dffunmap; setundef -init -zero; aigmap; {ports} opt_clean; "
+               "write_aiger -zinit -map {symbols} {aiger}")
+
+
+def reset_model(work, name, copy, edges, ports=""):
+    target = work / f"{name}.aig"
+    script = RESET_MODEL.format(rtl=RTL / "nuc_pix_in.sv", copy=copy, harness=HERE / "reset_length.sv",
+                                steps=HERE / "clock_steps.v", edges=edges, ports=ports,
+                                symbols=work / f"{name}.map", aiger=target)
+    result = subprocess.run(["yosys", "-q", "-l", str(work / f"{name}.yosys.log"), "-p", script],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not target.exists():
+        sys.exit(f"{name}: yosys failed\n{result.stdout}{result.stderr}")
+    outputs = [line.split()[3] for line in (work / f"{name}.map").read_text().splitlines() if line.startswith("output")]
+    return target, outputs
+
+
+def frame_valid(work):
+    results = []
+    mutant = edit(RTL / "nuc_pix_in.sv", work / "fv_mutant.sv", rename=[("nuc_pix_in", "nuc_pix_in_gate")],
+                  replace=FV_PLAIN)
+    port_plain = edit(RTL / "nuc_pix_in.sv", work / "fv_fact_control.sv", rename=[("nuc_pix_in", "nuc_pix_in_gate")],
+                      replace=PORT_FV_PLAIN)
+    for name, copy, edges, wanted in (("fv_fact", mutant, 1, "equal"),
+                                      ("fv_fact_edgeless_reset", mutant, 0, "different"),
+                                      ("fv_fact_control", port_plain, 1, "different")):
+        model, _ = reset_model(work, name, copy, edges, "delete -port o:proof_differ;")
+        results.append(expect(name, abc(work, name, f"read {model}; pdr -T 300"), wanted))
+
+    # Constraints are the last outputs for ABC, and one that becomes 1 ends the trace
+    armed_plain = edit(mutant, work / "fv_control.sv", replace=ARMED_PLAIN)
+    for name, copy, wanted in (("fv_mutant", mutant, "equal"), ("fv_control", armed_plain, "different")):
+        model, outputs = reset_model(work, f"{name}_miter", copy, 0)
+        if sorted(outputs) != ["proof_differ", "proof_fact"]:
+            sys.exit(f"{name}: outputs {', '.join(outputs)} in the model")
+        swap = "swappos -N 1; " if outputs[0] == "proof_fact" else ""
+        output = abc(work, name, f"read {model}; {swap}constr -N 1; scorr -c; fold; print_stats; dprove")
+        results.append(swept(name, output, wanted))
+    return all(results)
+
+
+def swept(name, output, wanted):
+    """Print the verdict of dprove after the sweep, which checks a miter left without registers as CEC."""
+    size = re.search(r"lat\s*=\s*(\d+)\s+and\s*=\s*(\d+)", output)
+    size = f"{size.group(1)} registers and {size.group(2)} gates after the sweep" if size else "no size after the sweep"
+    cec = re.search(r"^UNSATISFIABLE.*$", output, re.M) if "Running CEC" in output else None
+    line = next((l for l in output.splitlines() if "asserted" in l or "quivalent" in l), cec.group(0) if cec else "")
+    if "was asserted" in output or "NOT EQUIVALENT" in output:
+        seen = "different"
+    elif "Networks are equivalent" in output or cec:
+        seen = "equal"
+    else:
+        seen = "undecided"
+    print(f"{name:34s} {seen:10s} (expected {wanted}): {size}, {line.strip() or 'no verdict line'}")
+    return seen == wanted
+
+
 # READ SIDE WIDTH (mutant 2)
 def read_width(work, slow):
     from proof_read_width import read_width as prove
@@ -231,7 +319,7 @@ def stage_weights(work, slow):
 
 
 PROOFS = {"seed_square": seed_square, "front_ram2": front_ram2, "last_stage": last_stage, "read_width": read_width,
-          "stage_weights": stage_weights}
+          "stage_weights": stage_weights, "frame_valid": frame_valid}
 SLOW_PARTS = {"read_width", "stage_weights"}
 
 
