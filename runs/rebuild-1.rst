@@ -1,5 +1,5 @@
 rebuild-1: releases 1.0 to 1.3 after the floorplan script's new inputs
-=====================================================================
+======================================================================
 
 The floorplan script now takes the SRAM masters, the outline and the rule for
 the end columns as inputs, with release 1.0's values as defaults (commit
