@@ -38,7 +38,10 @@ request for the derivative nuc_640, a 640x512 version of release 1.2 with
        frame cannot be built.
      - serious
      - Minimum vertical blanking of six line periods. ``m_axis_tuser[1]`` is a
-       positive commit on the last beat of a clean frame.
+       positive commit on the last beat of a clean frame. At K = 4 six line
+       periods give a DMA that starts reading ``D`` clocks after the commit
+       beat time enough while ``3*T >= W + 112 + D`` (specification, Input
+       timing limits).
      - bench run ``test=lastrow`` with an abort in the last line at minimum
        blanking and a DMA model that commits only on the commit beat.
    * - R3
@@ -146,9 +149,10 @@ request for the derivative nuc_640, a 640x512 version of release 1.2 with
      - serious
      - A lost start beat closes the frame: no later beat of it is offered,
        and ``WR_OVERFLOW`` is set for the lost beat.
-     - bench run ``test=dma_faults``: backpressure from a clean frame's last
-       16 beats into the next frame (start beat lost, nothing offered), and
-       from the last 15 (start beat taken).
+     - bench run ``test=dma_faults``: ``m_axis_tready`` low from a clean
+       frame's 16th-last beat into the next frame, so that its last 16 beats
+       fill the write FIFO, the one offered among them (start beat lost,
+       nothing offered), and from its 15th-last beat (start beat taken).
    * - E2
      - The bounds are read from the registers when the rows reach ``u_out``.
        A write to ``EXP_WIDTH`` or ``EXP_HEIGHT`` while a frame's last rows

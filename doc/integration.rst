@@ -368,9 +368,16 @@ Pixel timing
 ------------
 
 * One pixel per clock while ``pix_in_lv`` is high, within ``pix_in_fv``.
-* Constant line period within a frame, with at least 16 clocks of horizontal
-  blanking.
-* At least six line periods of vertical blanking.
+* Constant line period within a frame, at most 65,535 clocks, with at least
+  16 clocks of horizontal blanking.
+* At least six line periods of vertical blanking. A DMA that waits for the
+  commit beat before it starts the next frame's reads needs the condition
+  given under DMA contract.
+* After ``rst_n``, a sensor whose line period is above 1,296 clocks loses its
+  first frame. The block places a frame's second line by the previous
+  frame's line period, which is 1,296 clocks after ``rst_n``, so that frame
+  is cut after one line and sets ``GEOMETRY``. Its next line start sets the
+  period for later frames.
 * ``EXP_WIDTH`` and ``EXP_HEIGHT`` must be set to the sensor's active window.
 
 DMA contract
@@ -390,7 +397,13 @@ pixel: ``{30'b0, history[3:0], raw[13:0], offset[15:0]}``.
   the next frame reads the same offsets again.
 * It starts the read stream of a frame in the vertical blanking before that
   frame, after it has seen the commit beat (or the missing commit) of the
-  frame before. Six line periods of blanking leave time for this.
+  frame before. The commit beat leaves ``L + W - 1`` clocks after the start
+  of the frame's last line. If the DMA's first read beat is taken ``D``
+  clocks after it takes the commit beat, its reads are in time when the next
+  frame's first line starts at least ``L + W - 1 + D`` clocks after that
+  line start. With six line periods of blanking this holds while
+  ``3*T >= W + 112 + D``, which allows ``D`` up to 2,496 clocks for the
+  array's 1,280-pixel lines at ``T`` = 1,296.
 * Before the first frame after power-up, the read buffer holds zero offsets
   and zero history, or a stored map from an earlier run.
 * It starts each frame's writes at the buffer's start on a ``tuser[0]`` beat.
@@ -406,8 +419,10 @@ pixel: ``{30'b0, history[3:0], raw[13:0], offset[15:0]}``.
 
 The read stream may be stalled at any time. A stall that leaves the 16-beat
 FIFO empty when a pixel arrives is an underrun, and the frame then does not
-commit. Write backpressure of up to 16 beats costs nothing. A longer one drops
-write beats and the frame does not commit.
+commit. The write FIFO holds 16 beats, the one offered on ``m_axis_tdata``
+among them. While a beat arrives every clock, ``m_axis_tready`` may stay low
+for at most 15 clocks in a row without a loss. A longer stall drops write
+beats and the frame does not commit.
 
 Derivative nuc_640
 ------------------
@@ -450,7 +465,8 @@ array's line period of 656 clocks. ``EXP_WIDTH`` and ``EXP_HEIGHT`` reset
 to 640 and 512, so software need not write them for this array, and an
 ``EXP_WIDTH`` written as 0 counts as 1024. The DMA contract is release
 1.1's with these bounds, and no row of the write stream carries more than
-1024 beats.
+1024 beats. For 640-pixel lines at ``T`` = 656 its blanking condition allows
+``D`` up to 1,216 clocks.
 
 Open items
 ----------

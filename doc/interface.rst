@@ -213,8 +213,9 @@ A pixel is taken on every rising edge of ``clk`` at which ``pix_in_fv`` and
 ``pix_out_lv`` high exactly ``L = 4*T + 113`` edges later, and
 ``pix_out_lv`` repeats the input line timing of the frame's real lines
 (a frame whose lines differ in width is the exception, described below).
-``pix_out_fv`` rises with the first pixel of a frame and falls after its last
-pixel. ``pix_out_data`` holds its last value while ``pix_out_lv`` is low.
+``pix_out_fv`` rises with the first pixel of a frame and falls in the clock
+after its last pixel. ``pix_out_data`` holds its last value while
+``pix_out_lv`` is low.
 Flush rows leave no trace at the pixel output. A frame that is ignored for
 ``FRAME_TIMING`` leaves no output at all.
 
@@ -234,7 +235,7 @@ Each frame's beats leave in raster order. With ``m_axis_tready`` high a
 beat leaves at its pixel's latency ``L``. ``m_axis_tvalid`` never falls
 before its beat is taken, except in ``rst_n``. Bits 63:34 of
 ``m_axis_tdata`` are zero in every cycle, whether a beat is offered or not.
-A beat that finds the 16-beat FIFO full is lost, and that frame's last beat
+A beat that finds the write FIFO full is lost, and that frame's last beat
 carries no commit.
 
 Release 1.0 offers one beat per real pixel. Release 1.1 keeps every frame
@@ -288,6 +289,11 @@ beat for each of its pixels at the output up to ``W_b`` of them, and only the
 first ``H_b`` rows carry beats (see Write stream). The rows' pixel counts at
 the pixel output stay free, and so do the data of pixels and beats.
 
+The data of pixels and write beats are free in the same way in a frame cut
+after one line whose line is longer than the previous frame's line period
+less 16, since its flush rows then follow it with less than 16 clocks of
+blanking (specification, Input timing limits). Such a frame never commits.
+
 We give no values here because nobody can use them. The DMA discards a frame
 without a commit beat, so its offsets and history never reach a later frame,
 and the model defines a frame of one width only, where each pixel has a
@@ -304,14 +310,20 @@ phase, so ``penable`` is not decoded. Back-to-back transfers take about 10
 Where requests meet
 -------------------
 
+A frame uses, in every unit, the configuration registers other than
+``EXP_WIDTH`` and ``EXP_HEIGHT`` as they stand when its first pixel enters
+``u_front``, four clocks after it is sampled. A write after that counts from
+the next frame on.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - APB write to a configuration register in the cycle of a unit's
-       shadow load at its frame start
-     - the shadow takes the old value, and the next frame sees the new one
+   * - APB write to a configuration register other than ``EXP_WIDTH`` and
+       ``EXP_HEIGHT`` in the clock in which a frame's first pixel enters
+       ``u_front``
+     - the frame takes the old value, and the next frame sees the new one
    * - APB write to ``EXP_WIDTH`` or ``EXP_HEIGHT`` during a frame or while
        its last rows are still in the pipeline
      - the frame's geometry check and, in release 1.1, its write beats keep
@@ -345,8 +357,12 @@ Where requests meet
      - the rest of that frame is ignored. ``pix_out_fv`` and ``pix_out_lv``
        stay low and no write beat is offered. ``STATUS`` and the read-only
        registers keep their reset values, and the read side waits for a
-       start beat as after any ``rst_n``. The first frame taken is the first
-       whose first line starts after ``pix_in_fv`` has been low
+       start beat as after any ``rst_n``. The block first samples
+       ``pix_in_fv`` at the third rising edge of ``clk`` after ``rst_n``
+       rises. The first frame taken is the first whose first line starts
+       after ``pix_in_fv`` has been low at that edge or a later one, so a
+       frame whose ``pix_in_fv`` is already high at that third edge is
+       ignored
    * - ``rst_n`` in the middle of a row cut at ``W_b`` (release 1.1)
      - the FIFO is cleared and ``m_axis_tvalid`` falls, so the row ends
        without a ``tlast`` beat; the frame gets no commit beat, as a cut frame

@@ -85,7 +85,10 @@ Frame geometry
 
 A frame is ``W`` pixels by ``H`` rows. Pixel ``(x, y)`` is the x-th pixel of the
 y-th line of the frame, counted from 0 at the first pixel after ``pix_in_lv``
-rises and the first line after ``pix_in_fv`` rises. The block measures the line
+rises and the first line after ``pix_in_fv`` rises. A line starts at a rising
+edge of ``pix_in_lv`` while ``pix_in_fv`` is high. A line whose ``pix_in_lv``
+is already high when ``pix_in_fv`` rises is ignored, and the frame's first
+line is the next one. The block measures the line
 period ``T`` (clocks between two rising edges of ``pix_in_lv`` in one frame), the
 width of each line and the number of lines of each frame, and compares width
 and height with the ``EXP_WIDTH`` and ``EXP_HEIGHT`` registers.
@@ -239,14 +242,19 @@ A frame ends at the first line slot (``T`` after the start of the previous
 line) in which ``pix_in_lv`` does not rise, or when ``pix_in_fv`` falls,
 whichever comes first. ``u_pix_in`` then emits K flush rows (``STAGES``), each
 of the width of the frame's first line, the first of them in that empty line
-slot and the others ``T`` apart. For a frame of a single line, ``T`` is the
-previous frame's line period (1296 after reset), and the frame sets
-``GEOMETRY``. They carry no pixel data and ride the
+slot and the others ``T`` apart. They carry no pixel data and ride the
 pipeline like real rows. A stage's first flush row computes the step of the
 frame's last row (with ``gy = 0``). A stage that forwards side information
 passes the last row's side information on during its second flush row,
 which is read-only. The last stage needs only its first flush row, and it is
 the K-th flush row of ``u_pix_in`` that reaches it.
+
+Until its second line starts, a frame's next line slot is ``T`` after its
+first line, with ``T`` the previous frame's line period (1296 after
+``rst_n``). A frame whose line period is longer is therefore cut after its
+first line and sets ``GEOMETRY``, and its next line start sets ``T`` for later
+frames (see Input timing limits). After ``rst_n``, a sensor whose ``T`` is
+above 1296 loses its first frame this way.
 
 Latency
 ~~~~~~~
@@ -319,25 +327,31 @@ meets the target for every legal line period. A stage's 25 clocks are:
 Input timing limits
 -------------------
 
-* The line period is constant within a frame, and the horizontal blanking is
-  at least 16 clocks.
+* The line period is constant within a frame and at most 65,535 clocks, and
+  the horizontal blanking is at least 16 clocks.
 * Width ``W`` is even, from 16 to 2048 pixels. Height ``H`` is from 2 to 4095
   rows.
 * A line starts exactly ``T`` after the previous line of its frame. A line
   slot with no line start ends the frame.
 * Vertical blanking is at least six line periods: the first line of a frame
-  starts at least ``7*T`` after the start of the previous frame's last line.
-  This covers the K flush rows and gives the DMA time to see the commit beat
-  of a frame before it starts reading for the next one.
+  starts at least ``7*T`` after the start of the last processed frame's last
+  line, where ``T`` is that frame's line period, or the period set by the
+  next line start after a frame cut after one line. This covers the K flush
+  rows. The commit beat of a frame leaves ``L + W - 1`` clocks after the
+  start of its last line, so a DMA that waits for it starts the next frame's
+  reads in time if that frame's first line starts at least ``L + W - 1 + D``
+  clocks after the same line start, where ``D`` is the DMA's time from taking
+  the commit beat to its first read beat being taken. At K = 4 six line
+  periods are enough while ``3*T >= W + 112 + D``.
 * ``pix_in_lv`` is ignored while ``pix_in_fv`` is low.
 
-A frame whose first line starts less than ``7*T`` after the previous frame's
-last line is not processed at all (no pixel out, no write beats, no read beats
-used): ``FRAME_TIMING`` is set and the read side drops beats until a start
-beat arrives while ``pix_in_fv`` is low. A frame whose width or height differs
-from ``EXP_WIDTH`` or ``EXP_HEIGHT``, or whose line period changes, sets
-``GEOMETRY`` and is aborted from the pixel at which the difference is known to
-its end. Pixels beyond the 2048th of a line are ignored.
+A frame whose first line starts less than ``7*T`` after the last processed
+frame's last line is not processed at all (no pixel out, no write beats, no
+read beats used): ``FRAME_TIMING`` is set and the read side drops beats until
+a start beat arrives while ``pix_in_fv`` is low. A frame whose width or height
+differs from ``EXP_WIDTH`` or ``EXP_HEIGHT``, or whose line period changes,
+sets ``GEOMETRY`` and is aborted from the pixel at which the difference is
+known to its end. Pixels beyond the 2048th of a line are ignored.
 
 Some cases need a rule of their own:
 
@@ -346,9 +360,12 @@ Some cases need a rule of their own:
   its own lines.
 * A frame cut after one line is flushed with the previous frame's line period,
   and the next line start under the same ``pix_in_fv`` sets the period for
-  later frames.
-* The ``7*T`` gap counts from the last line start of the last frame that was
-  processed, so ignored frames and stray lines do not restart it.
+  later frames. Until that line start, ``T`` stays the previous frame's. When
+  the frame's line is longer than that ``T`` less 16, its flush rows follow
+  it with less than 16 clocks of blanking. The data of its pixels and write
+  beats are then free, as for a frame whose lines differ in width (interface,
+  Lines of different widths). Such a frame never commits.
+* Ignored frames and stray lines do not restart the ``7*T`` gap.
 * The read side follows late beats across one frame boundary, checking the
   start beat at ``(0,0)``. A lag that crosses a second frame boundary is a
   sync fault.
@@ -379,7 +396,9 @@ Read stream
 
 The read side holds a 16-beat FIFO and uses the beat at its head for the pixel
 that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
-``tuser[0]``, and the beat of every ``x = W-1`` carries ``tlast``.
+``tuser[0]``, and the beat of every ``x = W-1`` carries ``tlast``. The read
+side sees ``pix_in_fv`` with the pixels, three clocks after the port, and the
+rules below that name ``pix_in_fv`` mean that copy.
 
 * Underrun: a pixel passes with no beat at the head. ``RD_UNDERRUN`` is set,
   the frame is aborted and the pixel is ``nobeat``. The read side counts the
@@ -393,6 +412,13 @@ that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
   drops every beat up to a ``tuser[0]`` beat, which it accepts as a frame
   start only while ``pix_in_fv`` is low; a ``tuser[0]`` beat met while
   ``pix_in_fv`` is high is dropped too. Pixels meanwhile are ``nobeat``.
+  A beat that was about to be used is not used for the pixel and stays at the
+  head, so the hunt starts with it. If it carries ``tuser[0]`` and the read
+  side sees ``pix_in_fv`` low in the next clock, it starts the next frame. So
+  a ``tuser[0]`` set wrongly on a frame's last beat, with ``pix_in_fv``
+  falling right after that line, also costs the next frame (``RD_SYNC`` at
+  its pixel ``(0,0)``). A late beat found out of place is dropped, as late
+  beats are.
 * Geometry error: the pixel at which ``u_pix_in`` finds a ``GEOMETRY``
   error is ``nobeat``, and so is every later pixel of the frame. The read
   side drops beats up to a ``tuser[0]`` beat as after a sync fault, but sets
@@ -408,10 +434,15 @@ that passes, one beat a pixel in raster order. Beat ``(0,0)`` carries
   ``RD_SYNC``. Frames that pass before that are ``nobeat`` throughout, are
   not corrected and never commit.
 
+Pixels that pass while the read side hunts or waits for a start beat, after a
+sync fault, a geometry error, a frame ignored for ``FRAME_TIMING`` or
+``rst_n``, set no ``RD_UNDERRUN``.
+
 Write stream
 ~~~~~~~~~~~~
 
-The write side holds a 16-beat FIFO. A beat that finds it full is lost,
+The write side holds a 16-beat FIFO whose head is the beat offered on
+``m_axis_tdata``. A beat that finds it full is lost,
 ``WR_OVERFLOW`` is set and the frame gets no commit beat.
 
 From release 1.1 on, the write side keeps each frame within its bounds
@@ -470,7 +501,11 @@ opens every clock gate through its test enable.
 and both FIFOs. While it is active, ``s_axis_tready``, ``m_axis_tvalid``,
 ``pix_out_fv`` and ``pix_out_lv`` are low, and an APB transfer completes with
 ``apb_pslverr`` high and no effect. A frame cut by ``rst_n`` gets no commit
-beat. After release the read side waits for a start beat (see Errors).
+beat. After release the read side waits for a start beat (see Errors). The
+block first samples ``pix_in_fv`` at the third rising edge of ``clk`` after
+``rst_n`` rises. The first frame taken is the first whose first line starts
+after ``pix_in_fv`` has been low at that edge or a later one, so a frame whose
+``pix_in_fv`` is already high at that third edge is ignored.
 
 ``presetn`` alone resets only the ``pclk`` side of ``u_apb``. The held address
 and data registers have no reset and load only while the handshake is idle,
@@ -492,7 +527,10 @@ Fanout
 No register of the iteration pipeline drives more than 32 loads in the routed
 netlist, counted through buffers and inverters. Shadow copies of the
 configuration in every unit and a valid pipeline of its own in every stage keep
-the control nets local.
+the control nets local. A frame uses, in every unit, the configuration
+registers other than ``EXP_WIDTH`` and ``EXP_HEIGHT`` as they stand when its
+first pixel enters ``u_front``, four clocks after it is sampled. A write after
+that counts from the next frame on.
 
 Floorplan
 ---------
