@@ -472,9 +472,10 @@ Open items
 ----------
 
 The block is not signed off in any of its four releases. ``make signoff``
-ends ``SIGNOFF OPEN`` for release 1.0 (runs signoff-3 and signoff-5 to
-signoff-7), release 1.1 (runs signoff-5 to signoff-7), release 1.2 (runs
-signoff-6 and signoff-7) and release 1.3 (run signoff-7), and a release run
+ends ``SIGNOFF OPEN`` for release 1.0 (runs signoff-3, signoff-5 to
+signoff-7 and signoff-9), release 1.1 (runs signoff-5 to signoff-7 and
+signoff-9), release 1.2 (runs signoff-6, signoff-7 and signoff-9) and release
+1.3 (runs signoff-7 and signoff-9), and a release run
 ``SIGNOFF FAIL``, each on the one mutant item below. Release 1.1's draw over
 the modules that ECO 1 leaves unchanged is release 1.0's, with the same
 figures and survivors, and ``make eco-mutant-proofs`` runs the same proofs on

@@ -56,4 +56,9 @@ d640-signoff-2  whole sign-off,      +1.281    0.00      +0.066     none      0 
                 nuc_640, --record
 rebuild-1       releases 1.0 to 1.3  n/a       n/a       n/a        n/a       n/a    four DEFs the same byte for byte;
                 rebuilt                                                              rebuilt checks pass
+signoff-9       clean checkout,      +1.163    0.00      +0.065     1         0      release 1.0
+                five configurations  +0.994    0.00      +0.067     n/a       0      release 1.1 (ECO 1)
+                                     +1.143    0.00      +0.068     n/a       0      release 1.2
+                                     +0.044    0.00      +0.054     n/a       0      release 1.3
+                                     +1.281    0.00      +0.066     none      0      nuc_640; every figure as recorded
 ==============  ===================  ========  ========  =========  ========  =====  ====================================
